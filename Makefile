@@ -27,6 +27,8 @@ SYNTH_LIBS := $(call vt_libs,LVT,SS) $(call seq_lib,LVT,SS) $(call vt_libs,RVT,S
 # timing of a layout at both corners, every flavour
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),SS) $(call seq_lib,$(vt),SS)) $(MACRO_LIBS)
 FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),FF) $(call seq_lib,$(vt),FF)) $(MACRO_LIBS)
+# the typical corner, for the hand-off views and the top's power (the macro has one view)
+TYP_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),TT) $(call seq_lib,$(vt),TT)) $(MACRO_LIBS)
 
 # flops without a scan twin, scan flops (swapped in after the floorplan), latches, and the platform's own bars
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
@@ -67,6 +69,7 @@ route-bank: $(BANK)/5_2_route.def
 eco-bank: $(BANK)/5_3_eco.def
 final-bank: $(BANK)/6_final.gds
 views-bank: $(BANK)/views/l2f_bank.lef $(BANK)/views/l2f_bank_slow.lib $(BANK)/views/l2f_bank_fast.lib \
+  $(BANK)/views/l2f_bank_typical.lib \
   $(BANK)/reports/check_abstract.txt
 report-bank: $(BANK)/reports/placed.txt
 image-bank: $(BANK)/l2f_bank_placed.png $(BANK)/l2f_bank_routed.png
@@ -146,6 +149,7 @@ $(BANK)/6_final.gds: $(BANK)/final.key
 BANK_VIEWS := $(BANK)/views
 VIEW_LIBS_slow := $(SLOW_LIBS)
 VIEW_LIBS_fast := $(FAST_LIBS)
+VIEW_LIBS_typical := $(TYP_LIBS)
 
 $(BANK_VIEWS)/l2f_bank_views.sdc: $(BANK_SDC)
 	mkdir -p $(dir $@)

@@ -2,15 +2,20 @@
 # judges the bank and then the top, and the own scripts run last. A level that fails does not stop the next one,
 # so that one run gives a verdict at every level; the target fails at the end if any step failed.
 SIGNOFF_LOG := $(BUILD)/signoff-run
+# each whole run renews the figures in runs/signoff.csv, which the record check compares the next run with;
+# SIGNOFF_FLAGS= leaves them as they are
+SIGNOFF_FLAGS ?= --record
+# the checks' own parallel jobs; the layout flow keeps THREADS, so that its results repeat
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-build signoff-bank signoff-top signoff-own
 
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/status.txt
-	-signoff run signoff/l2f_bank.toml -j $(THREADS) > $(SIGNOFF_LOG)/l2f_bank.log 2>&1; \
+	-signoff run signoff/l2f_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_bank.log 2>&1; \
 	  echo "l2f_bank $$? $$(tail -1 $(SIGNOFF_LOG)/l2f_bank.log)" >> $(SIGNOFF_LOG)/status.txt
-	-signoff run signoff/l2f_top.toml -j $(THREADS) > $(SIGNOFF_LOG)/l2f_top.log 2>&1; \
+	-signoff run signoff/l2f_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_top.log 2>&1; \
 	  echo "l2f_top $$? $$(tail -1 $(SIGNOFF_LOG)/l2f_top.log)" >> $(SIGNOFF_LOG)/status.txt
 	-$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_LOG)/own.log 2>&1; \
 	  echo "own-scripts $$? see $(SIGNOFF_LOG)/own.log" >> $(SIGNOFF_LOG)/status.txt

@@ -16,6 +16,7 @@ TOP_BANK_VIEWS ?= $(BANK)/views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/l2f_bank.lef
 TOP_BANK_LIB := $(TOP_BANK_VIEWS)/l2f_bank_slow.lib
 TOP_BANK_FAST_LIB := $(TOP_BANK_VIEWS)/l2f_bank_fast.lib
+TOP_BANK_TYP_LIB := $(TOP_BANK_VIEWS)/l2f_bank_typical.lib
 TOP_BANK_GDS ?= $(BANK)/6_final.gds
 
 # the bank's scan chains as its own database holds them: the routed one where it exists
@@ -231,6 +232,7 @@ $(TOP)/reports/route.txt: $(TOP)/5_route.def flow/l2f_top/report_stage.tcl
 # each corner in a session of its own
 TOP_VIEW_LIBS_slow = $(SLOW_LIBS) $(TOP_BANK_LIB)
 TOP_VIEW_LIBS_fast = $(FAST_LIBS) $(TOP_BANK_FAST_LIB)
+TOP_VIEW_LIBS_typical = $(TYP_LIBS) $(TOP_BANK_TYP_LIB)
 
 $(TOP_VIEWS)/l2f_top.lef: $(TOP)/6_final.gds flow/l2f_top/views.tcl flow/l2f_top/abstract.tcl
 	mkdir -p $(TOP_VIEWS)
@@ -240,7 +242,7 @@ $(TOP_VIEWS)/l2f_top.lef: $(TOP)/6_final.gds flow/l2f_top/views.tcl flow/l2f_top
 	cp $(TOP_SDC) $(TOP_VIEWS)/l2f_top.sdc
 	grep -q '^set_driving_cell' $(TOP_SDC)
 	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/l2f_top_views.sdc
-	$(foreach corner,slow fast, \
+	$(foreach corner,slow typical fast, \
 	  VIEW_CORNER=$(corner) VIEW_LIBS="$(TOP_VIEW_LIBS_$(corner))" ODB_FILE=$(TOP)/6_final.odb \
 	  SPEF_FILE=$(TOP)/6_final.spef VIEW_SDC=$(TOP_VIEWS)/l2f_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
 	  $(call run_pnr_script,flow/l2f_top/views.tcl,$(TOP_VIEWS)/views_$(corner).log);)
