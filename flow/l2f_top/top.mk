@@ -176,10 +176,14 @@ $(TOP)/5_route.def: $(TOP)/5_1_grt.def
 .PHONY: eco-top
 eco-top: $(TOP)/5_eco.def
 ECO_SETUP_MARGIN ?= 0
-# just under zero, as in the flow, so that the repair pads no end that meets hold
-ECO_HOLD_MARGIN ?= -0.1
+# sign-off timed a port path 5.3 ps worse for hold than the flow's extraction did (cmd_data[8], fast corner,
+# top-12), so the repair asks for 5 ps more
+ECO_HOLD_MARGIN ?= 5
 
-$(TOP)/5_eco.def: $(TOP)/5_route.def flow/l2f_top/eco.tcl
+$(TOP)/eco.key: $(TOP)/5_route.def FORCE
+	$(call stamp,$@,$(TOP)/route.key flow/l2f_top/eco.tcl flow/l2f_top/dead_cells.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(TOP)/5_eco.def: $(TOP)/eco.key
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -187,10 +191,10 @@ $(TOP)/5_eco.def: $(TOP)/5_route.def flow/l2f_top/eco.tcl
 	  run RUN_SCRIPT=$(abspath flow/l2f_top/eco.tcl) RUN_LOG_NAME_STEM=5_eco)
 	$(call save_top_stage,5_eco,5_eco)
 
-# the final stage starts from the routed database, or from the ECO's where that stage has run
-TOP_ROUTED := $(if $(wildcard $(TOP)/5_eco.odb),5_eco,5_route)
+# the final stage starts from the ECO's database
+TOP_ROUTED := 5_eco
 
-$(TOP)/final.key: $(TOP)/5_route.def FORCE
+$(TOP)/final.key: $(TOP)/5_eco.def FORCE
 	$(call stamp,$@,$(TOP)/$(TOP_ROUTED).odb $(TOP_CONFIG) flow/l2f_top/final_rc.tcl flow/l2f_top/gds_pins.py \
 	  $(TOP_BANK_GDS))
 
