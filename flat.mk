@@ -106,6 +106,7 @@ TARGETS_TOP_DEF ?= $(TOP)/6_final.def
 check_targets = TARGETS_LEVEL=$(1) DEF_FILE=$(2) MACRO_LEFS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST=$(BANK_NETLIST) CONFIG=$(BANK_CONFIG) FLAT_DIR=$(4) \
   SIGNOFF_BANK_REPORT=$(or $(5),$(SIGNOFF_BANK_REPORT)) SIGNOFF_TOP_REPORT=$(or $(6),$(SIGNOFF_TOP_REPORT)) \
+  IR_TOP_OWN_REPORT=$(or $(7),$(BUILD)/irtop/ir_top.txt) \
   $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_targets.tcl
 
 # The flat run is brought up to date first. Where it can't be, its figures are not measured.
@@ -139,7 +140,8 @@ targets-fails: $(TARGETS_BANK_DEF) $(FLAT)/slow_func/summary.txt $(FLAT)/fast_fu
 	    > $(BAD)/$${corner}_func/port_clocks.tsv; done
 	echo '{"figures": {"ir_drop_pct": 0.7}}' > $(BAD)/l2f_bank.json
 	echo '{"figures": {"ir_drop_pct": 2.0}}' > $(BAD)/l2f_top.json
-	if $(call check_targets,l2f_top,$(BAD)/missing.def,,$(BAD),$(BAD)/l2f_bank.json,$(BAD)/l2f_top.json) \
+	echo 'ir_top: PASS, worst static drop 14.00 mV (2.000% of 0.7 V) on VSS' > $(BAD)/ir_top.txt
+	if $(call check_targets,l2f_top,$(BAD)/missing.def,,$(BAD),$(BAD)/l2f_bank.json,$(BAD)/l2f_top.json,$(BAD)/ir_top.txt) \
 	  > $(BAD)/l2f_top.log 2>&1; then \
 	  echo "targets-fails: the check passed the top's bad inputs"; exit 1; fi
 	grep -E '^FAIL (slvt_share|port_clocks_fast|ir_split)' $(BAD)/l2f_top.log

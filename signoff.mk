@@ -25,5 +25,6 @@ signoff: signoff-build
 # every level to GDS and its hand-off views
 signoff-build: final-bank views-bank final-top views-top
 
-# the project's own checks: scan shift through every chain, four-state reset check, flat timing, targets
-signoff-own: scan-sim xcheck flat targets
+# the project's own checks: scan shift through every chain, four-state reset check, flat timing, the top's static
+# drop with the banks' current spread over their pins, targets
+signoff-own: scan-sim xcheck flat ir-top targets

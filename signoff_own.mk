@@ -242,3 +242,93 @@ xcheck-fails:
 	  echo "xcheck-fails: the check passed the RTL without the reset"; exit 1; fi
 	grep 'xcheck: FAIL' $(XCHECK_BAD)/sim.log
 	grep '^xcheck: .* unknown [1-9]' $(XCHECK_BAD)/sim.log | tee -a $(XCHECK_BAD)/report.txt
+
+# ---- static drop of the top, with each bank's current spread over its supply pins
+
+IR_TOP := $(BUILD)/irtop
+IR_TOP_RUN := $(IR_TOP)/run
+IR_TOP_ODB ?= $(TOP)/6_final.odb
+IR_TOP_POWER ?= $(BUILD)/signoff/l2f_top/power/instances.tsv
+IR_BANK_REPORT ?= $(BUILD)/signoff/l2f_bank/report.json
+IR_BANK_MW ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+  $(IR_BANK_REPORT) 2>/dev/null)
+IR_TOP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/l2f_top.limits.toml)
+# the typical corner's supply, at which the power table was taken
+IR_SUPPLY := 0.7
+# each bump point feeds the M9 nodes within a strap's width of it
+IR_SOURCE_SIZE := 1.6
+
+# $(call ir_top_solve,DIR,NETS,REPORT)
+define ir_top_solve
+	python3 scripts/ir_top.py solve --dir $(1) --nets $(2) --bank-mw $(IR_BANK_MW) --supply $(IR_SUPPLY) \
+	  --limit $(IR_TOP_LIMIT) --jobs $(THREADS) --inputs $(IR_TOP_RUN)/inputs.txt --report $(3)
+endef
+
+.PHONY: ir-top ir-top-fails
+
+ir-top:
+	rm -rf $(IR_TOP_RUN) $(IR_TOP)/ir_top.txt
+	mkdir -p $(IR_TOP_RUN)
+	for input in $(IR_TOP_ODB) $(IR_TOP_POWER); do \
+	  test -s $$input || { echo "ir_top: FAIL, $$input is missing" | tee $(IR_TOP)/ir_top.txt; exit 1; }; \
+	done
+	test -n "$(IR_BANK_MW)" -a -n "$(IR_TOP_LIMIT)" || \
+	  { echo "ir_top: FAIL, no bank power in $(IR_BANK_REPORT) or no limit" | tee $(IR_TOP)/ir_top.txt; exit 1; }
+	cp $(IR_TOP_ODB) $(IR_TOP_RUN)/top.odb
+	{ echo "database: $(IR_TOP_ODB), sha256 $$(sha256sum < $(IR_TOP_RUN)/top.odb | cut -c1-16)"; \
+	  echo "power table: $(IR_TOP_POWER), sha256 $$(sha256sum < $(IR_TOP_POWER) | cut -c1-16)"; \
+	  echo "bank power: $(IR_BANK_MW) mW ($(if $(filter file,$(origin IR_BANK_MW)),$(IR_BANK_REPORT),given))"; \
+	} > $(IR_TOP_RUN)/inputs.txt
+	python3 scripts/ir_top.py sources --config signoff/l2f_top.toml --supply $(IR_SUPPLY) --size $(IR_SOURCE_SIZE) \
+	  --out $(IR_TOP_RUN)
+	start=$$(date +%s); \
+	IR_ODB=$(IR_TOP_RUN)/top.odb IR_POWER=$(IR_TOP_POWER) IR_BANK_MW=$(IR_BANK_MW) IR_SUPPLY=$(IR_SUPPLY) \
+	IR_OUT=$(IR_TOP_RUN) PLATFORM_DIR=$(PLATFORM_DIR) IR_LAYER_RC=flow/l2f_top/final_rc.tcl \
+	  $(call run_pnr_script,scripts/ir_top.tcl,$(IR_TOP_RUN)/network.log) || \
+	  { echo "ir_top: FAIL, the network was not written, see $(IR_TOP_RUN)/network.log" | tee $(IR_TOP)/ir_top.txt; \
+	    exit 1; }; \
+	echo "network: written in $$(( $$(date +%s) - start )) s" >> $(IR_TOP_RUN)/inputs.txt
+	$(call ir_top_solve,$(IR_TOP_RUN),VDD VSS,$(IR_TOP)/ir_top.txt)
+
+# The check must fail on two copies of the VDD network: one without the vias onto u_bank1's VDD pins, which leaves
+# that bank unfed, and one that keeps only the vias from the M7 strap nearest the bank's centre.
+IR_TOP_BAD := $(IR_TOP)/bad
+IR_TOP_BAD_BANK := u_bank1
+
+# $(call ir_top_cut,CASE,KEEP) copies the run without the V6 vias onto the bank's VDD pins, but those whose M7 end
+# lies within KEEP um of the bank's centre
+define ir_top_cut
+	rm -rf $(IR_TOP_BAD)/$(1)
+	mkdir -p $(IR_TOP_BAD)/$(1)
+	cp $(IR_TOP_RUN)/summary.tsv $(IR_TOP_RUN)/banks.tsv $(IR_TOP_RUN)/VDD.voltage.csv $(IR_TOP_BAD)/$(1)/
+	awk -F'\t' -v bank=$(IR_TOP_BAD_BANK) -v keep=$(2) \
+	  'FNR == 1 { file++ } \
+	  file == 1 && $$1 == "dbu_per_micron" { dbu = $$2 } \
+	  file == 2 && $$1 == bank && $$2 == "outline" { xmin = $$4; ymin = $$5; xmax = $$6; ymax = $$7 } \
+	  file == 2 && $$1 == bank && $$2 == "VDD" { shapes++ } \
+	  file < 3 { next } \
+	  FNR == 1 { FS = " "; $$0 = $$0; if (!dbu || !shapes) exit 2 } \
+	  /^R/ && ($$2 ~ /^Node_M6_/ && $$3 ~ /^Node_M7_/ || $$2 ~ /^Node_M7_/ && $$3 ~ /^Node_M6_/) { \
+	    pin = $$2 ~ /_M6_/ ? $$2 : $$3; strap = $$2 ~ /_M7_/ ? $$2 : $$3; \
+	    split(pin, at, "_"); split(strap, above, "_"); \
+	    x = at[3] / dbu; y = at[4] / dbu; offset = above[3] / dbu - (xmin + xmax) / 2; \
+	    if (x >= xmin && x <= xmax && y >= ymin && y <= ymax && (offset > keep || -offset > keep)) { cut++; next } } \
+	  { print } \
+	  END { print "cut " cut " vias" > "/dev/stderr"; if (!cut) exit 1 }' \
+	  $(IR_TOP_RUN)/summary.tsv $(IR_TOP_RUN)/banks.tsv $(IR_TOP_RUN)/VDD.sp > $(IR_TOP_BAD)/$(1)/VDD.sp \
+	  2> $(IR_TOP_BAD)/$(1)/cut.txt
+	cat $(IR_TOP_BAD)/$(1)/cut.txt
+endef
+
+ir-top-fails:
+	test -s $(IR_TOP_RUN)/VDD.sp || { echo "ir-top-fails: run make ir-top first"; exit 1; }
+	rm -rf $(IR_TOP_BAD)
+	$(call ir_top_cut,unfed,-1)
+	if $(call ir_top_solve,$(IR_TOP_BAD)/unfed,VDD,$(IR_TOP_BAD)/unfed/ir_top.txt) > /dev/null; then \
+	  echo "ir-top-fails: the check passed a bank without vias"; exit 1; fi
+	grep '^ir_top: FAIL, VDD: .*no source reaches' $(IR_TOP_BAD)/unfed/ir_top.txt
+	$(call ir_top_cut,one_strap,5.4)
+	if $(call ir_top_solve,$(IR_TOP_BAD)/one_strap,VDD,$(IR_TOP_BAD)/one_strap/ir_top.txt) > /dev/null; then \
+	  echo "ir-top-fails: the check passed a bank fed from one strap"; exit 1; fi
+	grep '^ir_top: FAIL, worst static drop' $(IR_TOP_BAD)/one_strap/ir_top.txt
+	grep '^VDD  pins .* over the limit$$' $(IR_TOP_BAD)/one_strap/ir_top.txt

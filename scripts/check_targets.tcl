@@ -394,6 +394,22 @@ if {$level eq "l2f_top"} {
     }
     dict set drops $name [dict get $report figures ir_drop_pct]
   }
+
+  # the sign-off draws each bank's current along its pins from one column at the bank's centre, so the top's
+  # share comes from the own analysis, which spreads it over the pins
+  set own $::env(IR_TOP_OWN_REPORT)
+  if {![file exists $own]} {
+    lappend absent "l2f_top: own analysis not run ($own does not exist)"
+  } else {
+    set handle [open $own]
+    set first [gets $handle]
+    close $handle
+    if {![regexp {^ir_top: \S+, worst static drop [0-9.]+ mV \(([0-9.]+)% of} $first -> percent]} {
+      lappend absent "l2f_top: no worst drop in $own"
+    } else {
+      dict set drops l2f_top $percent
+    }
+  }
   if {[llength $absent]} {
     result ir_split 0 "not measured: [join $absent {; }]"
   } else {
