@@ -176,8 +176,8 @@ $(TOP)/5_route.def: $(TOP)/5_1_grt.def
 .PHONY: eco-top
 eco-top: $(TOP)/5_eco.def
 ECO_SETUP_MARGIN ?= 0
-# sign-off timed a port path 5.3 ps worse for hold than the flow's extraction did (cmd_data[8], fast corner,
-# top-12), so the repair asks for 5 ps more
+# sign-off timed a port path 2.2 ps worse for hold than this stage's extraction did (cmd_data[8] to
+# u_fill.command_tag[0], fast corner, top-12), so the repair asks for 5 ps
 ECO_HOLD_MARGIN ?= 5
 
 $(TOP)/eco.key: $(TOP)/5_route.def FORCE
