@@ -182,7 +182,17 @@ apart between M6 and M7, where the deck asks 0.045 um. Each bump pad stands on t
 straps and covers three of them. The sign-off takes each pad as nine feed points, where its three straps cross
 three lines 6 um apart across the pad, because a single point per pad concentrates the current in one strap.
 ``flow/l2f_top/bumps.tcl`` writes these points from the layout's M9 straps into the ``[power]`` table of the
-sign-off configuration. The static drop against the top's 2.4% share has not been judged on the routed layout yet.
+sign-off configuration.
+
+The sign-off's static drop check draws each bank's current from one node on each of its pin shapes, all in a column
+at the bank's centre, so the whole current runs along the 0.032 um M6 pins (about 12 ohm/um) to the two nearest M7
+straps and the check reads about 11.6%. ``make ir-top`` stands in for it. It writes the same grid from the bumps
+down to the cells' rails and the banks' M6 pins, gives every cell its power from the sign-off's power table and each
+bank its own sign-off power, spreads each bank's current along its pin shapes in proportion to their area, and solves
+the network. A second model puts each bank's current at the vias that land on its pins, which leaves out the drop
+along the pins and reads about 40% lower; the check takes the worse of the two. It fails where current sits on a part
+of the net that no bump reaches, where the currents do not add up to the table's power within 1%, and where its own
+solve of the grid's cell sinks differs from the router's by more than 5 uV.
 
 Scan
 ----
@@ -278,11 +288,12 @@ after the grid is built (24 straps).
 Repair on the routed layout
 ---------------------------
 
-``make eco-top`` repairs the routed database once more, timed as the sign-off times it: extracted wires, the
-constraints read over the built tree, both corners. The cells that the repair adds, moves or resizes are placed, the
-wires of every net at them are taken up, and these nets are routed again; the filler cells go first and come back
-after. The hold margin is -0.1 ps, so that no end that meets hold is padded. Where this stage has run, the final stage
-starts from its database instead of the routed one.
+The ECO stage (``make eco-top``) repairs the routed database once more, timed as the sign-off times it: extracted
+wires, the constraints read over the built tree, both corners. The cells that the repair adds, moves or resizes are
+placed, the wires of every net at them are taken up, and these nets are routed again. The filler cells go first and
+come back after. The final stage starts from its database. The hold margin is 5 ps, because the sign-off timed the
+input path from ``cmd_data[8]`` to ``u_fill.command_tag[0]`` 2.2 ps worse than this stage's extraction did, and
+missed it by 0.75 ps at the fast corner.
 
 Final layout and views
 ----------------------

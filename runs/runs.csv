@@ -52,11 +52,12 @@ bank-28,l2f_bank,eco,-3.5,-,13.2,-,0,13146,12708,uncommitted
 bank-29,l2f_bank,route,47.2,0,12.7,553,0,13205,13348,uncommitted
 bank-29,l2f_bank,eco,47.2,0,12.7,-,0,13205,13348,uncommitted
 flat-01,both,flat timing of top-10 with bank-27,69.2,0,4.9,-,-,-,-,7b0a92b
-top-11,l2f_top,placement,115.3,0,2.1,-,-,7101,41296,uncommitted
-top-11,l2f_top,clock tree,41.6,0,5.9,-,-,7769,48906,uncommitted
-top-11,l2f_top,global route,55.0,0,0.2,0,-,7836,49604,uncommitted
-top-11,l2f_top,route,71.6,0,4.6,-,0,7836,49604,uncommitted
-top-12,l2f_top,placement,107.7,0,1.7,35,-,6964,40112,uncommitted
-top-12,l2f_top,clock tree,42.9,0,5.6,-,-,7717,48128,uncommitted
-top-12,l2f_top,global route,27.9,0,-6.5,0,-,7798,49014,uncommitted
-top-12,l2f_top,route,22.4,0,4.6,-,0,7798,49014,uncommitted
+top-11,l2f_top,placement,115.3,0,2.1,-,-,7101,41296,d7cb4ba
+top-11,l2f_top,clock tree,41.6,0,5.9,-,-,7769,48906,d7cb4ba
+top-11,l2f_top,global route,55.0,0,0.2,0,-,7836,49604,d7cb4ba
+top-11,l2f_top,route,71.6,0,4.6,-,0,7836,49604,d7cb4ba
+top-12,l2f_top,placement,107.7,0,1.7,35,-,6964,40112,65d907c
+top-12,l2f_top,clock tree,42.9,0,5.6,-,-,7717,48128,65d907c
+top-12,l2f_top,global route,27.9,0,-6.5,0,-,7798,49014,65d907c
+top-12,l2f_top,route,22.4,0,4.6,-,0,7798,49014,65d907c
+top-13,l2f_top,ECO,33.3,0,13.2,-,0,8091,53113,41c373b
