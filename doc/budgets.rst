@@ -68,11 +68,70 @@ register's 1,152 write-bus bits fan out along the spine to both near banks and t
 banks' response and scan outputs are captured by top registers with more clock latency than the budget's hold side
 assumed.
 
+Second run
+----------
+
+Run ``flat-02`` (``make flat``, part of ``make signoff``): the top's layout of run top-13 and the bank's of run
+bank-29, each as its sign-off run of the same ``make signoff`` exported and extracted it, slow corner, functional
+mode. The top's clock pins of the banks were aligned with the spine's port registers in between (top-12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget max (ps)
+     - Worst flat max (ps)
+     - Instance
+     - Budget min (ps)
+     - Worst flat min (ps)
+     - Instance
+   * - ``req_`` in
+     - 600
+     - 659.6
+     - ``u_bank0`` (``u_bank1`` 654.6, far banks 454 to 503)
+     - 20
+     - 65.6
+     - ``u_bank1``
+   * - ``rsp_`` out
+     - 600
+     - 615.4
+     - ``u_bank0`` (``u_bank1`` 556.5)
+     - −10
+     - 13.2
+     - ``u_bank2``
+   * - ``ack_`` out
+     - 600
+     - 321.7
+     - ``u_bank3``
+     - −10
+     - −37.2
+     - ``u_bank0`` (``u_bank1`` −29.2)
+   * - ``rst_n``, scan, test in
+     - 500
+     - 428.8
+     - ``u_bank1``
+     - 20
+     - 82.1
+     - ``u_bank3``
+   * - ``scan_out`` out
+     - 500
+     - 100.1
+     - ``u_bank0``
+     - −10
+     - −43.1
+     - ``u_bank0`` (``u_bank1`` −37.4)
+
+The flat run again meets setup and hold at both corners and in both modes (worst setup 34.8 ps at the slow corner
+inside the top, worst hold 12.7 ps at the fast corner inside ``u_bank0``). The near banks' requests arrive 19 ps
+earlier than in flat-01, but still 60 ps beyond the budget, and ``u_bank0``'s response now takes 15 ps more than
+its budget. The far banks' outputs meet their hold budget, while the near banks' acknowledgement and scan outputs
+now need up to 33 ps more.
+
 Rebudget
 --------
 
-The specification asks for one rebudget from the flat run, after which the partition is closed again. The revised
-budget follows from the table with 10 ps of margin: ``req_`` 690 ps max, ``rsp_`` and ``ack_`` −35 ps min,
-``scan_out`` −85 ps min, the rest unchanged. It is not applied yet: the partition's slack on the request inputs
+The specification asks for one rebudget from the flat run, after which the partition is closed again. From flat-02
+with 10 ps of margin the revised budget is ``req_`` 670 ps max, ``rsp_`` 625 ps max, ``ack_`` −47 ps min and
+``scan_out`` −53 ps min, the rest unchanged. It is not applied yet: the partition's slack on the request inputs
 (the path from ``req_valid`` to its input clock gate's enable is its worst, +50.5 ps at the slow corner in run
-bank-29) does not cover the 90 ps more that the top takes, so the partition must first be closed against it.
+bank-29) does not cover the 70 ps more that the top takes, so the partition must first be closed against it.

@@ -54,13 +54,14 @@ Static drop
 
 The sign-off's ``ir`` check read 11.6% on VDD at the top of run top-10, with each bank's current drawn from one
 column at the bank's centre. ``make ir-top`` solves the grid with each bank's current spread along its M6 pins
-(see the top floorplan's power grid section). On the top-13 database, before the ECO, with the sign-off's power
-table of the same layout and the bank's 55.26 mW:
+(see the top floorplan's power grid section). On the final top-13 database, as ``make signoff`` ran it with the
+sign-off's power table of the same layout and the bank's 55.26 mW (the layout before the ECO read the same to
+0.01 mV):
 
 .. code-block:: text
 
    ir_top: PASS, worst static drop 14.47 mV (2.067% of 0.7 V) on VSS with the pins model, limit 2.4%
-   VDD: current 339.970 mA, the powers set give 339.970 mA, the table with the banks 339.970 mA; solved in 68 s
+   VDD: current 340.453 mA, the powers set give 340.453 mA, the table with the banks 340.453 mA; solved in 80 s
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,7 @@ The third row lands within 0.4 points of the sign-off's figures on top-10, on th
 the reading of the sign-off's model. The worst VSS point is the south end of ``u_bank3``'s lowest VSS pin (347.4,
 4.6 um), 47 um below the first row of VSS bumps. ``make ir-top-fails`` shows the check failing on a copy of the VDD
 network without the vias onto ``u_bank1``'s pins and on one that feeds that bank from a single strap (72.8%).
+
+The whole sign-off of this layout, in one ``make signoff``, is recorded as signoff-01: the top is SIGNOFF OPEN with
+28 checks passing and ``ir`` open (11.613% on VDD in the check's model), setup +32.9 ps at the slow corner and hold
++13.1 ps at the fast one.

@@ -14,22 +14,25 @@ The specification is [doc/specification.rst](doc/specification.rst) with the por
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen as of commit fbd666c (see below). Both levels reach GDS. The
-figures below come from the sign-off command's whole runs on the layouts built from commit 7b0a92b (top run
-top-10 on the bank's layout bank-27) and from the bank's grid fix f84db4e (bank-29), as `runs/` records.
+The design is **not signed off**: the bank passes, and the top is open on one item. The RTL is frozen as of commit fbd666c (see below). Both levels reach GDS, and `make signoff` was run as one
+command on the layouts of commit e1ff996 (bank run bank-29, top run top-13): it builds each level to GDS and its
+views, runs the sign-off command on the bank and then on the top, and then the own scripts.
 
-| Level | Sign-off verdict | What fails |
+| Level | Sign-off verdict | What is open |
 |---|---|---|
-| `l2f_bank` (bank-27, commit 7b0a92b) | FAIL | `ir` 0.637% against 0.6%; `record` |
-| `l2f_bank` (bank-29, commit f84db4e, the committed flow) | FAIL | only `record`; 27 checks pass, `ir` 0.474% |
-| `l2f_top` (top-10 on bank-27) | FAIL | `ir` 11.6% on VDD against 2.4%, with each bank's current drawn at one point (a fault of the check, listed with `tool:`); `structure` (52 undriven pins of dead repair buffers); `equiv` and `rtl` on the banks' rewired scan inputs (setting since added, `equiv` then passed alone); `drc` (V6 spacing in the grid's via stacks); `levels`; `record`. Top-12, built on bank-29 with these fixes, passes `slack`, `electrical` and `clocks` and awaits a whole run |
+| `l2f_bank` (bank-29) | **SIGNOFF PASS** | nothing |
+| `l2f_top` (top-13 on bank-29) | SIGNOFF OPEN (28 checks pass) | `ir`: 11.6% on VDD against 2.4%, a fault of the check, which draws each bank's current from one column at the bank's centre and runs it along the thin M6 pins (listed with `tool:`). The own analysis `make ir-top`, with the current spread along the pins, reads 1.54% on VDD and 2.07% on VSS and stands in for it |
 
-Every miss stands in `signoff/pending` with its figure and cause. Open work, in order: the top's static drop (an
-own analysis that spreads each bank's current over its M6 pins, then the grid from the M9 bumps down), the dead
-buffers that timing repair leaves, re-assembling the top on bank-29 with the V6 cut pitch of its rail stacks
-(run top-11), the one rebudget of the partition from the flat run (`doc/budgets.rst`), and the clock skew between
-the spine's and the banks' port registers at the slow corner. `make signoff` runs every level and the own scripts
-in one command; this session's whole runs were started one by one.
+The own scripts passed in the same command: scan shift through all 8 bank and 48 top chains, the four-state reset
+check, flat timing over both levels at both corners in both modes (run flat-02: setup +34.8 ps, hold +12.7 ps), the
+top's static drop with the banks' current spread over their pins, and every target that the sign-off command does
+not measure. `runs/signoff-01.rst` holds the report lines; `runs/signoff.csv` holds the recorded figures and is
+written by the sign-off command's `--record` in `make signoff`.
+
+Every miss stands in `signoff/pending` with its figure and cause. Open work: the one rebudget of the partition
+from the flat run (`doc/budgets.rst`), which needs more slack on the bank's request path into its input clock gate
+before the bank can be closed against it, and the top's `ir` item, which stays open while the sign-off command
+draws a hardened block's current at one column.
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit fbd666c. A later change needs a reason from a report, a
 review or a failing test. The partition's outline at its 53% starting utilization is die 127.818 x 190.350 um
@@ -37,30 +40,35 @@ review or a failing test. The partition's outline at its 53% starting utilizatio
 
 ## Targets and results
 
-Figures from the sign-off runs named above, unless a row names another source. Figures that rest on the SRAM
-macros' abstract or their typical-only timing model (every path through a macro, power, static drop) are
-estimates.
+Figures from the whole run signoff-01 (bank-29 and top-13, commit e1ff996), unless a row names another source.
+Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a macro,
+power, static drop) are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz | met: setup +55.9 ps (bank, SS), +39.0 ps (top, SS, extracted) | bank-27 sign-off, top-10 |
-| Register clock | 500 MHz, synchronous | met; 100 ps pin skew added on crossing paths | top-10 sign-off `slack` |
-| Hold at SS and FF | 8 ps uncertainty | met: +12.2 ps (bank, FF), +5.4 ps (top, FF) | bank-27 sign-off, top-10 |
-| Flat timing, both levels | closes at both corners | met: setup +69.2 ps SS, hold +4.9 ps FF, both modes | flat-01 |
+| Core clock | 1.0 GHz | met: setup +50.5 ps (bank, SS), +32.9 ps (top, SS) | sign-off `slack` |
+| Register clock | 500 MHz, synchronous | met; 100 ps pin skew added on crossing paths | sign-off `slack` (top) |
+| Hold at SS and FF | 8 ps uncertainty | met: +10.1 ps (bank), +13.1 ps (top, FF) | sign-off `slack` |
+| Flat timing, both levels | closes at both corners | met: setup +34.8 ps SS, hold +12.7 ps FF, both modes | flat-02 |
+| Port registers' clock, both levels | within 30 ps of the mean | 25.3 ps (SS), 18.4 ps (FF) | `make targets` on flat-02 |
+| Partition budgets | one rebudget from the flat run, closed again | **open**: near banks' requests arrive at 659.6 ps against 600; derived, not applied | flat-02, `doc/budgets.rst` |
 | Read latency | at most 7 cycles | 6 | bench, `bench_read_latency_cycles` |
 | Contiguous fill | 1 line per cycle | 1,000 lines per 1,000 cycles | bench, `bench_fill_lines_per_kcycle` |
-| Partition outline | about 1.4 to 1, 53% start | 1.50 to 1 (the band between the macro rows needs 20 um), 53.0% start, 55.6% routed | bank-07, bank-29 |
+| Partition outline | about 1.4 to 1, 53% start | 1.50 to 1 (the band between the macro rows needs 20 um), 53.0% start, 55.3% routed | `make targets` |
 | Channels between partitions | at most 12 um | 5.106 um | `make targets` |
-| Partition layers | M1 to M6, every third M6 track free | met: 0 of 992 reserved tracks used | `make targets` on bank-27 |
-| Top layers | to M7 | met | top-10 sign-off `routing` |
-| Static drop, partition | 0.6% | 0.637% (bank-27), 0.474% (bank-29) | bank sign-off `ir` |
-| Static drop, top | 2.4% | **11.6%** on VDD, 10.5% on VSS, with each bank's 79 mA drawn at its centre; no own analysis with the current spread over the banks' pins yet | top-10 sign-off `ir` |
-| SLVT share | at most 25% | 0.9% (bank), 0.2% (top) | `make targets` |
-| Cells | about 100,000 placed | 109,224: 51,864 top and 4 x 14,340 bank (`STREAMS` = 4) | top-10, bank-27 |
+| Partition layers | M1 to M6, every third M6 track free | met: 0 of 992 reserved tracks used | `make targets` |
+| Top layers | to M7 | met | sign-off `routing` (top) |
+| Static drop, partition | 0.6% | 0.48% (VSS), 0.47% (VDD) | sign-off `ir` (bank) |
+| Static drop, top | 2.4% | 2.07% on VSS, 1.54% on VDD with each bank's current spread along its pins (own analysis); the sign-off's check reads 11.6% with the current drawn at one column (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
+| Static drop, both levels | 3% per rail | 2.55% | `make targets` |
+| SLVT share | at most 25% | 0.9% (bank), 0.4% (top) | `make targets` |
+| Cells | about 100,000 placed | 106,505: 53,113 top and 4 x 13,348 bank (`STREAMS` = 4) | sign-off `placement` |
+| Power | 3.5 mW a macro at full rate | 238.3 mW at TT: 55.26 mW a bank, 50.8 mW of it in its eight SRAM macros with the 3.5 mW a macro added | sign-off `power` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | pass at both levels: top 30 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | sign-off `mutants`, `doc/verification.rst` |
-| DRC, LVS | no class beyond a stock block's | bank: pass (bank-27, bank-29); top-10: LVS pass, DRC fails on 49,808 V6 spacing markers in the grid's via stacks, cleared in the flow since (top-11, top-12) | sign-off `drc`, `lvs` |
-| Router markers | none | 0 at both levels | bank-29, top-10 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | sign-off `mutants`, `doc/verification.rst` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels, on the windows that the sign-off draws (52 of 260 in the bank, 280 of 1,400 at the top) | sign-off `drc`, `lvs` |
+| Router markers | none | 0 at both levels | sign-off `routing` |
+| Scan | every chain shifts | 8 bank and 48 top chains | `make scan-sim` |
 
 ## Building and testing
 
@@ -75,13 +83,13 @@ and the floorplan check. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth-bank place-bank cts-bank route-bank eco-bank final-bank views-bank` | the partition, stage by stage, each stage saved and redone only when its inputs' content changes |
-| `make synth-top place-top cts-top route-top final-top views-top` | the top level with the partition's views and GDS |
+| `make synth-top place-top cts-top route-top eco-top final-top views-top` | the top level with the partition's views and GDS |
 | `make signoff` | every level to GDS, then the sign-off command on the bank and on the top, then the own scripts |
-| `make scan-sim xcheck flat targets` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, targets that the sign-off command does not measure |
+| `make scan-sim xcheck flat ir-top targets` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure; each has a `-fails` target that runs it on a bad input |
 | `make model` | the Murphi models of the fence protocol and the bank pipeline (outside CI; needs rumur) |
 
 `build/` may be a link to a folder elsewhere. The tools the project needs are the sign-off command `signoff`,
-the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3, and
+the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, ngspice, KLayout and Python 3 with numpy, and
 the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs.
 
