@@ -31,14 +31,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # request port
+# The write data fans out along the spine to both near banks, and arrives up to 659.6 ps after the port
+# registers' clock in the flat run flat-02, so its budget is 670 ps with 10 ps of margin.
 set request [get_ports req_*]
 set_input_delay {*}$outside -max 600 $request
+set_input_delay {*}$outside -max 670 [get_ports req_data*]
 set_input_delay {*}$outside -min 20 $request
 
 # read return and fill acknowledgement
+# The return stage takes up to 615.4 ps of the valid and tag outputs, and the top's registers take the stream
+# outputs 37.2 ps after the clock (flat-02), so these budgets carry 10 ps of margin over those figures.
 set response [get_ports {rsp_* ack_*}]
 set_output_delay {*}$outside -max 600 $response
+set_output_delay {*}$outside -max 625 [get_ports {rsp_valid rsp_tag*}]
 set_output_delay {*}$outside -min -10 $response
+set_output_delay {*}$outside -min -47 [get_ports ack_stream*]
 
 # reset
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
@@ -49,4 +56,5 @@ set test_in [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 500 $test_in
 set_input_delay {*}$outside -min 20 $test_in
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$outside -min -10 [get_ports scan_out*]
+# the top's scan flops take the scan outputs up to 43.1 ps after the clock (flat-02)
+set_output_delay {*}$outside -min -53 [get_ports scan_out*]

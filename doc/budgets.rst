@@ -130,8 +130,14 @@ now need up to 33 ps more.
 Rebudget
 --------
 
-The specification asks for one rebudget from the flat run, after which the partition is closed again. From flat-02
-with 10 ps of margin the revised budget is ``req_`` 670 ps max, ``rsp_`` 625 ps max, ``ack_`` −47 ps min and
-``scan_out`` −53 ps min, the rest unchanged. It is not applied yet: the partition's slack on the request inputs
-(the path from ``req_valid`` to its input clock gate's enable is its worst, +50.5 ps at the slow corner in run
-bank-29) does not cover the 70 ps more that the top takes, so the partition must first be closed against it.
+The specification asks for one rebudget from the flat run, after which the partition is closed again. It is taken
+port by port from flat-02 with 10 ps of margin, since only a few ports go beyond the first budget: ``req_data`` gets
+670 ps (the other request ports arrive by 521.7 ps, ``req_valid`` by 223.4 ps), ``rsp_valid`` and ``rsp_tag`` 625 ps
+(``rsp_data`` is taken by 592.6 ps), ``ack_stream`` −47 ps and ``scan_out`` −53 ps of hold; the rest is unchanged.
+A first trial with the whole request port at 670 ps missed setup by 10.8 ps on ``req_valid`` into the bank's input
+clock gate, whose clock arrives about 200 ps before the port registers'. ``req_valid`` arrives early at the top's
+side, so it keeps its 600 ps.
+
+The bank closes against the rebudget (run bank-30): setup +39.7 ps at the slow corner and hold +13.4 ps, with the
+sign-off's ``slack``, ``sdc``, ``electrical`` and ``clocks`` checks passing. The top has not yet been assembled on
+that bank, so the flat run against the new budget is still to be made.

@@ -49,9 +49,11 @@ Port budgets
 ------------
 
 Each budget is counted from the mean clock arrival at the bank's registers (``at_mean_arrival clk`` of the sign-off
-helper, which gives ``-clock clk`` before the clock tree and adds a reference pin after it). The first budget gives
-the top 600 ps of every 1000 ps cycle on the request, read return and acknowledgement ports, and leaves the bank
-400 ps less the 30 ps of uncertainty for its first or last stage.
+helper, which gives ``-clock clk`` before the clock tree and adds a reference pin after it). The first budget gave
+the top 600 ps of every 1000 ps cycle on the request, read return and acknowledgement ports, and left the bank
+400 ps less the 30 ps of uncertainty for its first or last stage. The one rebudget from the flat run flat-02
+(:doc:`budgets`) gives the write data, the return's valid and tag, and the stream and scan outputs what the top
+takes there, with 10 ps of margin.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +62,26 @@ the top 600 ps of every 1000 ps cycle on the request, read return and acknowledg
      - Direction
      - ``-max`` (ps)
      - ``-min`` (ps)
-   * - ``req_*``
+   * - ``req_data*``
+     - in
+     - 670
+     - 20
+   * - other ``req_*``
      - in
      - 600
      - 20
-   * - ``rsp_*``, ``ack_*``
+   * - ``rsp_valid``, ``rsp_tag*``
+     - out
+     - 625
+     - -10
+   * - ``rsp_data*``, ``rsp_sector_valid``, ``ack_valid``
      - out
      - 600
      - -10
+   * - ``ack_stream*``
+     - out
+     - 600
+     - -47
    * - ``rst_n``
      - in
      - 500
@@ -79,7 +93,7 @@ the top 600 ps of every 1000 ps cycle on the request, read return and acknowledg
    * - ``scan_out*``
      - out
      - 500
-     - -10
+     - -53
    * - all but ``clk``, ``shift`` mode
      - in and out
      - 5000
@@ -90,7 +104,8 @@ output about 24 ps after its clock at the fast corner, and the ``BUFx4`` that dr
 Counting 20 ps leaves some 24 ps for skew between the top's register and the bank's, and is pessimistic at the
 slow corner, where the same launch takes about 80 ps. The minimum output delay of -10 ps makes every output hold
 for 10 ps after the edge, which covers the hold time of the top's capturing register (1 ps at the fast corner,
-9 ps at the slow one).
+9 ps at the slow one). The near banks' stream and scan outputs reach top registers that are clocked later than the
+bank's port registers, so those outputs hold for 47 and 53 ps.
 
 ``rst_n`` comes from the top's reset pipeline, and ``scan_en``, ``test_mode`` and the scan inputs are spread over the
 whole macro, so these get 500 ps outside, as the top gives its own test ports. In the bank, ``rst_n`` fans out to

@@ -26,16 +26,37 @@ driver = "BUFx4_ASAP7_75t_L"
 
 # partition budgets: the top takes 600 ps of each cycle on the request, read return and acknowledgement ports
 [[timing.port]]
-name = "req_*"
+name = ["req_valid", "req_op*", "req_line*", "req_sector*", "req_mask*", "req_tag*", "req_stream*", "req_fill"]
 modes = ["func"]
 input_ns = [0.02, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
 
+# the one rebudget from the flat run flat-02: the write data arrives later, the return's valid and tag are taken
+# later, and the stream and scan outputs must hold longer
 [[timing.port]]
-name = ["rsp_*", "ack_*"]
+name = "req_data*"
+modes = ["func"]
+input_ns = [0.02, 0.67]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = ["rsp_data*", "rsp_sector_valid*", "ack_valid"]
 modes = ["func"]
 output_ns = [-0.01, 0.6]
+load_ff = 6
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_tag*"]
+modes = ["func"]
+output_ns = [-0.01, 0.625]
+load_ff = 6
+
+[[timing.port]]
+name = "ack_stream*"
+modes = ["func"]
+output_ns = [-0.047, 0.6]
 load_ff = 6
 
 [[timing.port]]
@@ -48,7 +69,7 @@ load_ff = 6
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.01, 0.5]
+output_ns = [-0.053, 0.5]
 load_ff = 6
 
 [[timing.port]]
