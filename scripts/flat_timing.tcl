@@ -30,7 +30,7 @@ if {![dict size $budget] || [dict size $bank_uncertainty] != 2} {
 # both levels linked, the banks as their own netlist
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier l2f_top
-set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
+set banks [lsort [lmap cell [get_cells -filter "ref_name == l2f_bank" *] {get_full_name $cell}]]
 if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
   error "flat_timing: the top holds the bank instances '$banks', not u_bank0 to u_bank3"
 }
