@@ -291,9 +291,11 @@ Repair on the routed layout
 The ECO stage (``make eco-top``) repairs the routed database once more, timed as the sign-off times it: extracted
 wires, the constraints read over the built tree, both corners. The cells that the repair adds, moves or resizes are
 placed, the wires of every net at them are taken up, and these nets are routed again. The filler cells go first and
-come back after. The final stage starts from its database. The hold margin is 5 ps, because the sign-off timed the
+come back after. The final stage starts from its database. The hold margin is 10 ps, because the sign-off timed the
 input path from ``cmd_data[8]`` to ``u_fill.command_tag[0]`` 2.2 ps worse than this stage's extraction did, and
-missed it by 0.75 ps at the fast corner.
+missed it by 0.75 ps at the fast corner. A margin of 5 ps was meant at first, but the bank ECO's 10 ps, set earlier
+in the Makefile under the same name, took its place in top-13 and top-14; the top's margin now has a name of its
+own and keeps the 10 ps that those runs used.
 
 Final layout and views
 ----------------------

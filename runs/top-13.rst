@@ -17,8 +17,9 @@ The first whole sign-off run of the top on this layout failed ``slack`` on one e
 The ECO stage on the routed database timed the same end at +1.46 ps, 2.2 ps better than the sign-off. The input
 delay counts from the mean arrival at the port registers (0.226 ns at the fast corner), while the capturing
 register sits behind the command gate's clock at 0.265 ns, so the path has only the input buffer and one hold buffer
-to cover 39 ps of skew. The ECO is now a fixed stage between routing and the final stage, and asks for 5 ps of hold
-margin. The run was stopped and started again on the repaired layout.
+to cover 39 ps of skew. The ECO is now a fixed stage between routing and the final stage. It was written to ask
+for 5 ps of hold margin, but ran with 10 ps: the bank ECO's margin has the same name and is set first in the
+Makefile (found after top-14; the top's margin now has a name of its own, at 10 ps). The run was stopped and started again on the repaired layout.
 
 .. list-table::
    :header-rows: 1

@@ -177,16 +177,18 @@ $(TOP)/5_route.def: $(TOP)/5_1_grt.def
 eco-top: $(TOP)/5_eco.def
 ECO_SETUP_MARGIN ?= 0
 # sign-off timed a port path 2.2 ps worse for hold than this stage's extraction did (cmd_data[8] to
-# u_fill.command_tag[0], fast corner, top-12), so the repair asks for 5 ps
-ECO_HOLD_MARGIN ?= 5
+# u_fill.command_tag[0], fast corner, top-12), so the repair asks for a margin. It is 10 ps: top-13 and top-14
+# were built with the bank ECO's 10 ps, which the Makefile sets before this file is read, where 5 ps was meant;
+# the value is now the top's own and stays at what those runs used
+TOP_ECO_HOLD_MARGIN := 10
 
 $(TOP)/eco.key: $(TOP)/5_route.def FORCE
-	$(call stamp,$@,$(TOP)/route.key flow/l2f_top/eco.tcl flow/l2f_top/dead_cells.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call stamp,$@,$(TOP)/route.key flow/l2f_top/eco.tcl flow/l2f_top/dead_cells.tcl,$(ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
 
 $(TOP)/5_eco.def: $(TOP)/eco.key
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
-	$(TOP_FLOW_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(TOP_FLOW_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST), \
 	  run RUN_SCRIPT=$(abspath flow/l2f_top/eco.tcl) RUN_LOG_NAME_STEM=5_eco)
 	$(call save_top_stage,5_eco,5_eco)
