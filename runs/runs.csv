@@ -61,3 +61,6 @@ top-12,l2f_top,clock tree,42.9,0,5.6,-,-,7717,48128,65d907c
 top-12,l2f_top,global route,27.9,0,-6.5,0,-,7798,49014,65d907c
 top-12,l2f_top,route,22.4,0,4.6,-,0,7798,49014,65d907c
 top-13,l2f_top,ECO,33.3,0,13.2,-,0,8091,53113,41c373b
+bank-30,l2f_bank,global route,26.1,0,15.0,635,-,13222,-,6ee9bac
+bank-30,l2f_bank,route,44.6,0,13.4,-,0,13222,13747,6ee9bac
+bank-30,l2f_bank,eco,44.6,0,13.4,-,0,13222,13747,6ee9bac
