@@ -8,19 +8,39 @@ SIGNOFF_FLAGS ?= --record
 # the checks' own parallel jobs; the layout flow keeps THREADS, so that its results repeat
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-build signoff-bank signoff-top signoff-own
+.PHONY: signoff signoff-build signoff-bank signoff-top signoff-own signoff-status-run
 
 signoff: signoff-build
+	$(call signoff_steps,signoff,signoff-own)
+
+# Each step's status is written whatever the step returns, since the recipe's shell stops at the first failing
+# command; the target fails if a step failed or if a status line is missing.
+# $(call signoff_steps,SIGNOFF_COMMAND,OWN_TARGET)
+define signoff_steps
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/status.txt
-	-signoff run signoff/l2f_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_bank.log 2>&1; \
-	  echo "l2f_bank $$? $$(tail -1 $(SIGNOFF_LOG)/l2f_bank.log)" >> $(SIGNOFF_LOG)/status.txt
-	-signoff run signoff/l2f_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_top.log 2>&1; \
-	  echo "l2f_top $$? $$(tail -1 $(SIGNOFF_LOG)/l2f_top.log)" >> $(SIGNOFF_LOG)/status.txt
-	-$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_LOG)/own.log 2>&1; \
-	  echo "own-scripts $$? see $(SIGNOFF_LOG)/own.log" >> $(SIGNOFF_LOG)/status.txt
+	status=0; $(1) run signoff/l2f_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_bank.log 2>&1 || \
+	  status=$$?; echo "l2f_bank $$status $$(tail -1 $(SIGNOFF_LOG)/l2f_bank.log)" >> $(SIGNOFF_LOG)/status.txt
+	status=0; $(1) run signoff/l2f_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_top.log 2>&1 || \
+	  status=$$?; echo "l2f_top $$status $$(tail -1 $(SIGNOFF_LOG)/l2f_top.log)" >> $(SIGNOFF_LOG)/status.txt
+	status=0; $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOG)/own.log 2>&1 || status=$$?; \
+	  echo "own-scripts $$status see $(SIGNOFF_LOG)/own.log" >> $(SIGNOFF_LOG)/status.txt
 	@cat $(SIGNOFF_LOG)/status.txt
+	@test "$$(wc -l < $(SIGNOFF_LOG)/status.txt)" -eq 3 || { echo "signoff: a step wrote no status"; exit 1; }
 	@! awk '$$2 != 0' $(SIGNOFF_LOG)/status.txt | grep -q .
+endef
+
+# The status lines must fail the target when the own scripts fail: the steps run with a stand-in for the sign-off
+# command that only prints a verdict line, and an own target that fails.
+.PHONY: signoff-status-fails signoff-own-bad
+signoff-own-bad:
+	@echo "signoff-own-bad: an own script that fails"; exit 1
+signoff-status-fails:
+	if $(MAKE) --no-print-directory signoff-status-run SIGNOFF_LOG=$(BUILD)/signoff-status-bad; then \
+	  echo "signoff-status-fails: the steps passed with a failing own script"; exit 1; fi
+	grep '^own-scripts [1-9]' $(BUILD)/signoff-status-bad/status.txt
+signoff-status-run:
+	$(call signoff_steps,echo SIGNOFF stand-in,signoff-own-bad)
 
 # every level to GDS and its hand-off views
 signoff-build: final-bank views-bank final-top views-top
