@@ -136,6 +136,53 @@ foreach pair {0 1 2 3} {
     [expr {[llength $best_points] / 2 + 1}] [[lindex $best 0] getName] $best_arrival]
 }
 global_connect
+
+# The chains load the tree nets that they tap. Where that is the root buffer's net, the root slows against the
+# input clock gate, which hangs on the port's net beside it: in bank-30 all four chains tapped the root's net, its
+# BUFx5 took 77 ps against the gate's 42 ps, and the gated input registers' clocks came some 38 ps before the rest
+# after routing. Each repeater on the port's net is therefore sized again, to the buffer that gives the scan
+# registers the smallest spread of clock arrival at the slow corner, with the chains in place.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+proc arrival_spread {} {
+  set arrivals [register_arrivals]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+set root_masters {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+    continue
+  }
+  set start [[$inst getMaster] getName]
+  estimate_parasitics -placement
+  set best_master $start
+  set best_spread [arrival_spread]
+  set start_spread $best_spread
+  foreach name $root_masters {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      error "post_cts: no master ${name}_ASAP7_75t_R"
+    }
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set spread [arrival_spread]
+    if {$spread < $best_spread} {
+      set best_master [$master getName]
+      set best_spread $spread
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_master]
+  puts [format "post_cts: root repeater %s sized from %s to %s, register arrival spread %.1f to %.1f" \
+    [$inst getName] $start $best_master $start_spread $best_spread]
+}
 estimate_parasitics -placement
 foreach scene {slow fast} {
   report_clock_latency -scenes $scene -digits 1
