@@ -139,5 +139,65 @@ clock gate, whose clock arrives about 200 ps before the port registers'. ``req_v
 side, so it keeps its 600 ps.
 
 The bank closes against the rebudget (run bank-30): setup +39.7 ps at the slow corner and hold +13.4 ps, with the
-sign-off's ``slack``, ``sdc``, ``electrical`` and ``clocks`` checks passing. The top has not yet been assembled on
-that bank, so the flat run against the new budget is still to be made.
+sign-off's ``slack``, ``sdc``, ``electrical`` and ``clocks`` checks passing. Its whole sign-off run in
+``make signoff`` (run signoff-02) passed.
+
+After the rebudget
+------------------
+
+Run ``flat-03`` (``make flat``, part of ``make signoff`` in run signoff-02): the top's layout of run top-14 and the
+bank's of run bank-30, each as its sign-off run exported and extracted it, slow corner, functional mode. Where a
+group's ports have different budgets, both are given, and the worst port is measured against its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget max (ps)
+     - Worst flat max (ps)
+     - Instance
+     - Budget min (ps)
+     - Worst flat min (ps)
+     - Instance
+   * - ``req_`` in
+     - 600, ``req_data`` 670
+     - 595.0 (``req_data``)
+     - ``u_bank1`` (``u_bank0`` 594.3, far banks 466.8 to 481.6)
+     - 20
+     - 38.3
+     - ``u_bank1``
+   * - ``rsp_`` out
+     - 600, ``rsp_valid`` and ``rsp_tag`` 625
+     - 638.0 (``rsp_valid``)
+     - ``u_bank1`` (``u_bank0`` 563.1)
+     - −10
+     - 11.9
+     - ``u_bank2``
+   * - ``ack_`` out
+     - 600
+     - 348.0
+     - ``u_bank3``
+     - −10, ``ack_stream`` −47
+     - −21.3 (``ack_stream``)
+     - ``u_bank2``
+   * - ``rst_n``, scan, test in
+     - 500
+     - 320.7
+     - ``u_bank1``
+     - 20
+     - 52.4
+     - ``u_bank3``
+   * - ``scan_out`` out
+     - 500
+     - 107.4
+     - ``u_bank3``
+     - −53
+     - −32.7
+     - ``u_bank0``
+
+The flat run meets setup and hold at both corners and in both modes (worst setup 24.0 ps at the slow corner inside
+the top, worst hold 13.1 ps at the fast corner inside ``u_bank1``). Of the 5,856 timed bank ports one goes beyond its
+budget: ``u_bank1``'s ``rsp_valid`` is taken at 638.0 ps against 625 ps, 13 ps of the partition's margin given to
+the top; the flat run still closes across ``u_bank1``'s ports with 112.2 ps of setup slack. The near banks'
+requests now arrive within their budget, 64.6 ps earlier than in flat-02, and every hold budget holds. As the
+specification allows one rebudget, the budget stays as it is and the excess stands in ``signoff/pending``.

@@ -64,3 +64,5 @@ top-13,l2f_top,ECO,33.3,0,13.2,-,0,8091,53113,41c373b
 bank-30,l2f_bank,global route,26.1,0,15.0,635,-,13222,-,6ee9bac
 bank-30,l2f_bank,route,44.6,0,13.4,-,0,13222,13747,6ee9bac
 bank-30,l2f_bank,eco,44.6,0,13.4,-,0,13222,13747,6ee9bac
+top-14,l2f_top,ECO,32.3,0,13.3,-,0,8080,52778,f105ea1
+flat-03,both,flat timing of top-14 with bank-30,24.0,0,13.1,-,-,-,-,f105ea1
