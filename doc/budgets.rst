@@ -145,9 +145,11 @@ sign-off's ``slack``, ``sdc``, ``electrical`` and ``clocks`` checks passing. Its
 After the rebudget
 ------------------
 
-Run ``flat-03`` (``make flat``, part of ``make signoff`` in run signoff-02): the top's layout of run top-14 and the
-bank's of run bank-30, each as its sign-off run exported and extracted it, slow corner, functional mode. Where a
-group's ports have different budgets, both are given, and the worst port is measured against its own.
+Run ``flat-04`` (``make flat``, part of ``make signoff`` in run signoff-03): the top's layout of run top-15 and the
+bank's of run bank-31, each as its sign-off run exported and extracted it, slow corner, functional mode. bank-31
+differs from bank-30 only in its clock tree's root buffer, sized again after the SRAM clock chains so that the
+gated input registers no longer take their clock some 40 ps before the rest (``runs/bank-31.rst``). Where a group's
+ports have different budgets, both are given, and each port is measured against its own.
 
 .. list-table::
    :header-rows: 1
@@ -161,43 +163,48 @@ group's ports have different budgets, both are given, and the worst port is meas
      - Instance
    * - ``req_`` in
      - 600, ``req_data`` 670
-     - 595.0 (``req_data``)
-     - ``u_bank1`` (``u_bank0`` 594.3, far banks 466.8 to 481.6)
+     - 620.8 (``req_data``)
+     - ``u_bank0`` (``u_bank1`` 610.5, far banks 454.5 to 519.4)
      - 20
-     - 38.3
-     - ``u_bank1``
+     - 64.3
+     - ``u_bank0``
    * - ``rsp_`` out
      - 600, ``rsp_valid`` and ``rsp_tag`` 625
-     - 638.0 (``rsp_valid``)
-     - ``u_bank1`` (``u_bank0`` 563.1)
+     - 543.7 (``rsp_valid``)
+     - ``u_bank0`` (``u_bank1`` 500.9)
      - −10
-     - 11.9
+     - 11.4
      - ``u_bank2``
    * - ``ack_`` out
      - 600
-     - 348.0
+     - 284.5
      - ``u_bank3``
      - −10, ``ack_stream`` −47
-     - −21.3 (``ack_stream``)
-     - ``u_bank2``
+     - −41.9 (``ack_stream``)
+     - ``u_bank0`` (``u_bank1`` −35.4)
    * - ``rst_n``, scan, test in
      - 500
-     - 320.7
+     - 386.0
      - ``u_bank1``
      - 20
-     - 52.4
+     - 76.0
      - ``u_bank3``
    * - ``scan_out`` out
      - 500
-     - 107.4
+     - 145.7
      - ``u_bank3``
      - −53
-     - −32.7
-     - ``u_bank0``
+     - −57.0
+     - ``u_bank0`` (``u_bank1`` −47.3)
 
-The flat run meets setup and hold at both corners and in both modes (worst setup 24.0 ps at the slow corner inside
-the top, worst hold 13.1 ps at the fast corner inside ``u_bank1``). Of the 5,856 timed bank ports one goes beyond its
-budget: ``u_bank1``'s ``rsp_valid`` is taken at 638.0 ps against 625 ps, 13 ps of the partition's margin given to
-the top; the flat run still closes across ``u_bank1``'s ports with 112.2 ps of setup slack. The near banks'
-requests now arrive within their budget, 64.6 ps earlier than in flat-02, and every hold budget holds. As the
+The flat run meets setup and hold at both corners and in both modes (worst setup 35.4 ps at the slow corner inside
+the top, worst hold 12.6 ps at the fast corner inside the top). Of the 5,856 timed bank ports one goes beyond its
+budget: ``u_bank0``'s ``scan_out[3]`` needs 57.0 ps of hold where its budget gives 53 ps, 4 ps of the partition's
+margin given to the top; across ``u_bank0``'s ports the flat run still has 76.5 ps of hold slack at the slow corner
+and 36.3 ps at the fast one. The request inputs arrive within their budgets, ``req_data`` of the near banks
+38.8 ps earlier than in flat-02, and every response and acknowledgement output within its own. As the
 specification allows one rebudget, the budget stays as it is and the excess stands in ``signoff/pending``.
+
+The flat run on bank-30 and top-14 (``flat-03``, run signoff-02) had the same budget and showed a different single
+excess: ``u_bank1``'s ``rsp_valid`` was taken at 638.0 ps against 625 ps, because that bank's output registers took
+their clock about 40 ps after its input registers; its ``req_data`` arrived by 595.0 ps.

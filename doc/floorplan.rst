@@ -10,7 +10,8 @@ from the runs that decided them (``runs/``).
 .. image:: images/l2f_bank_routed.png
    :width: 320
 
-The picture shows the routed bank's M5 (vertical) and M6 (horizontal) wires over the macros and channels.
+The picture shows the routed bank's M5 (vertical) and M6 (horizontal) wires over the macros and channels (run
+bank-31, drawn by ``make image-bank`` and copied here).
 
 Outline
 -------
@@ -211,6 +212,14 @@ build, since the tree builder would give them a tree of their own, and then join
 60 um apart from the tree's root, so that the chain's delay follows the corner as the tree's does. The registers'
 mean arrival is 195 ps at the slow corner and 103 ps at the fast one. The north outer pair, about 200 um of wire
 from the clock pin, is clocked some 90 ps later (bank-24, bank-27).
+
+The chains hang on the tree's root net, and their load slows the root buffer against the input clock gate, which
+hangs on the port's net beside it. In bank-30 the root, a ``BUFx5``, took 77 ps where the gate took 42 ps, and after
+routing the gated input registers took their clock some 38 ps before the rest. ``post_cts.tcl`` therefore sizes each
+repeater on the port's net again once the chains are in place, to the buffer that gives the registers the smallest
+spread of arrival at the slow corner: in bank-31 the root became a ``BUFx12f``, and the routed registers take their
+clock between 195 and 219 ps at the slow corner (clock skew 21.8 ps and port-register skew 14.0 ps in the
+sign-off, from 50.0 and 30.1 ps).
 
 Scan
 ----

@@ -265,7 +265,8 @@ bank's port registers, which exchange data with the spine's registers, sit at th
 ``flow/l2f_top/bank_clock.tcl`` finds it in the bank's routed database with its parasitics (215.5 ps at the slow
 corner on bank-29), and the hook delays each bank's clock pin with ``BUFx2`` cells while that brings the bank's port
 registers nearer to ``clk``'s mean latency at the slow corner. On bank-29 they are within 17.5 ps of it without a
-cell, and a cell would put them 20 ps past it; on bank-27 each bank took one or two (top-12).
+cell, and a cell would put them 20 ps past it; on bank-27 each bank took one or two (top-12). On bank-31, whose
+port registers sit 190.4 ps from the pin, they are within 7.2 ps of it, and no bank takes a cell (top-15).
 
 ``axil_clk`` reaches its pin aligned with ``clk``, and the paths between the two are timed as one synchronous pair
 with the 100 ps of pin skew in their uncertainty. Its tree of 59 registers is far shorter than ``clk``'s, so the hook
@@ -364,10 +365,11 @@ where it must fail.
 Layout figures
 --------------
 
-The top's current layout (top-12), on the bank's layout of run bank-29, with the stages' timing at both corners:
-
 .. image:: images/l2f_top_routed.png
    :width: 420
+
+The picture shows the routed top of run top-15 on bank-31 (``make image-routed-top``). The stages' timing at both
+corners up to detailed routing, from run top-12 on bank-29; the ECO stage of each later run is in ``runs/``:
 
 .. list-table::
    :header-rows: 1

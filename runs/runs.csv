@@ -66,3 +66,7 @@ bank-30,l2f_bank,route,44.6,0,13.4,-,0,13222,13747,6ee9bac
 bank-30,l2f_bank,eco,44.6,0,13.4,-,0,13222,13747,6ee9bac
 top-14,l2f_top,ECO,32.3,0,13.3,-,0,8080,52778,f105ea1
 flat-03,both,flat timing of top-14 with bank-30,24.0,0,13.1,-,-,-,-,f105ea1
+bank-31,l2f_bank,route,58.7,0,6.3,-,0,13239,13728,cb374f4
+bank-31,l2f_bank,eco,58.7,0,10.1,-,0,13239,13728,cb374f4
+top-15,l2f_top,ECO,31.7,0,12.9,-,0,8124,52865,cb374f4
+flat-04,both,flat timing of top-15 with bank-31,35.4,0,12.6,-,-,-,-,cb374f4

@@ -1,29 +1,29 @@
 name,figure,value
 l2f_bank,bench_fill_lines_per_kcycle,1000
 l2f_bank,bench_read_latency_cycles,6
-l2f_bank,cell_area_um2,1862.94
+l2f_bank,cell_area_um2,1880.18
 l2f_bank,core_area_um2,20294
 l2f_bank,die_area_um2,24330.2
 l2f_bank,excepted_endpoints,0
 l2f_bank,exceptions,4
-l2f_bank,hold_slack_ns,0.008565
+l2f_bank,hold_slack_ns,0.013752
 l2f_bank,period_ns,1
-l2f_bank,power_mw,55.362
-l2f_bank,setup_slack_ns,0.057773
+l2f_bank,power_mw,55.4513
+l2f_bank,setup_slack_ns,0.052011
 l2f_bank,synth_cells,9028
 l2f_bank,timed_endpoints,12722
-l2f_bank,wire_length_um,362662
+l2f_bank,wire_length_um,363380
 l2f_top,bench_fill_lines_per_kcycle,1000
 l2f_top,bench_read_latency_cycles,6
-l2f_top,cell_area_um2,8080.35
+l2f_top,cell_area_um2,8123.63
 l2f_top,core_area_um2,134135
 l2f_top,die_area_um2,137150
 l2f_top,excepted_endpoints,0
 l2f_top,exceptions,4
-l2f_top,hold_slack_ns,0.01331
+l2f_top,hold_slack_ns,0.012917
 l2f_top,period_ns,1
-l2f_top,power_mw,238.518
-l2f_top,setup_slack_ns,0.032832
-l2f_top,synth_cells,29583
+l2f_top,power_mw,238.871
+l2f_top,setup_slack_ns,0.026963
+l2f_top,synth_cells,29594
 l2f_top,timed_endpoints,59722
-l2f_top,wire_length_um,1.00273e+06
+l2f_top,wire_length_um,1.00156e+06
