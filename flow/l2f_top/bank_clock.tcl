@@ -6,6 +6,8 @@ read_spef $::env(BANK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
+# the top's tree drives the clock pin (the constraints come without their driving cells), with this slew
+set_input_transition $::env(BANK_CLOCK_SLEW) [get_ports clk]
 
 # the clock's arrival at a pin, midway between early and late, at the one corner loaded
 proc arrival {pin} {

@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+source [file join [file dirname [info script]] bank_budgets.tcl]
 detailed_placement
 source [file join [file dirname [info script]] dead_cells.tcl]
 

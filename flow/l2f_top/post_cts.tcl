@@ -76,6 +76,56 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     }
   }
 }
+
+# A BUFx2 moves a bank by some 40 ps, which left the banks' port registers 8 to 20 ps before clk's mean latency at
+# placement, and the port registers of both levels within 29.3 to 30.0 ps of their mean after routing (flat-04,
+# and a preview on the flow's extraction; 30 at most). As a finer step, one more buffer goes on each bank's clock
+# pin, of the size that brings the bank's port registers nearest clk's mean latency without more slew at the pin
+# than it had (the latency of the bank's port registers was measured at the slew of the routed top); where none
+# comes nearer, the pin stays as it was.
+set fine_masters {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set clock_iterm [[$block findInst $bank] findITerm clk]
+  set pin [$clock_iterm getBBox]
+  set location [list [expr {[$pin xMin] / double($micron)}] [expr {[$pin yMin] / double($micron)}]]
+  set start_gap [expr {$target - [pin_arrival $bank/clk slow] - $port_latency}]
+  set start_slew [get_property [get_pins $bank/clk] slew_max_rise]
+  set before [$clock_iterm getNet]
+  insert_buffer -load_pins [get_pins $bank/clk] -buffer_cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_R] 0] \
+    -buffer_name ${bank}_clock_trim -net_name ${bank}_clock_trim -location $location
+  set after [$clock_iterm getNet]
+  set inst [[$after getFirstOutput] getInst]
+  set best_master ""
+  set best_gap $start_gap
+  foreach name $fine_masters {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      error "post_cts: no master ${name}_ASAP7_75t_R"
+    }
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set gap [expr {$target - [pin_arrival $bank/clk slow] - $port_latency}]
+    set slew [get_property [get_pins $bank/clk] slew_max_rise]
+    puts [format "%s: trim %s, %.1f ps from clk's mean latency, slew %.1f ps (%.1f without)" $bank $name $gap $slew \
+      $start_slew]
+    if {$slew <= $start_slew && abs($gap) < abs($best_gap)} {
+      set best_master $name
+      set best_gap $gap
+    }
+  }
+  if {$best_master eq ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $before
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $after
+    puts [format "%s: no trim buffer brings the port registers nearer than %.1f ps" $bank $start_gap]
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster ${best_master}_ASAP7_75t_R]
+    puts [format "%s: a %s on the clock pin brings the port registers from %.1f to %.1f ps of clk's mean latency" \
+      $bank $best_master $start_gap $best_gap]
+  }
+  estimate_parasitics -placement
+}
 detailed_placement
 estimate_parasitics -placement
 

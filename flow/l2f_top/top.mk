@@ -3,7 +3,7 @@ TOP_RTL := $(filter-out rtl/l2f_bank.v rtl/l2f_sram.v,$(sort $(wildcard rtl/*.v)
 TOP_SDC := constraints/l2f_top.sdc
 TOP_CONFIG := flow/l2f_top/config.mk
 TOP_LATE_SCRIPTS := $(addprefix flow/l2f_top/,bank_chains.tcl bank_clock.tcl bumps.tcl image.tcl report_stage.tcl \
-  pre_cts.tcl post_cts.tcl eco.tcl final_rc.tcl views.tcl abstract.tcl)
+  pre_cts.tcl post_cts.tcl eco.tcl bank_budgets.tcl final_rc.tcl views.tcl abstract.tcl)
 TOP_SCRIPTS := $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/l2f_top/*.tcl))
 TOP_NETLIST := $(TOP)/synth/l2f_top.v
 TOP_ORFS := $(TOP)/orfs
@@ -137,12 +137,31 @@ report-cts-top: $(TOP)/reports/cts.txt
 report-grt-top: $(TOP)/reports/grt.txt
 report-route-top: $(TOP)/reports/route.txt
 
-# the bank's port registers' clock latency at the slow corner
-$(TOP_BANK_CLOCK): $(TOP_BANK_FINAL_DB) $(TOP_BANK_SPEF) $(BANK_SDC) flow/l2f_top/bank_clock.tcl
-	mkdir -p $(dir $@)
-	BANK_LIBS="$(SLOW_LIBS)" BANK_DB=$(TOP_BANK_FINAL_DB) BANK_SPEF=$(TOP_BANK_SPEF) BANK_SDC=$(BANK_SDC) CLOCK_FILE=$@ \
-	  $(call run_pnr_script,flow/l2f_top/bank_clock.tcl,$(TOP)/bank_clock.log)
-	cat $@
+# The bank's port registers' clock latency from its clock pin, at each corner, as the top's tree drives that pin:
+# from the constraints without their driving cells (the views' file) and with the slew that the top's tree gives
+# at the banks' clock pins, 19 to 28 ps at the slow corner and 9 to 13 ps at the fast one in flat-04. With the
+# driving cell the latency read 190.4 ps at the slow corner against 179.9 ps in flat-04 (u_bank0), and the banks'
+# port registers were aligned that much early.
+TOP_BANK_CLOCK_FAST := $(TOP)/bank_clock_fast.txt
+TOP_BANK_CLOCK_SLEW_slow := 25
+TOP_BANK_CLOCK_SLEW_fast := 11
+TOP_BANK_CLOCK_LIBS_slow := $(SLOW_LIBS)
+TOP_BANK_CLOCK_LIBS_fast := $(FAST_LIBS)
+
+define top_bank_clock
+	mkdir -p $(dir $(2))
+	BANK_LIBS="$(TOP_BANK_CLOCK_LIBS_$(1))" BANK_DB=$(TOP_BANK_FINAL_DB) BANK_SPEF=$(TOP_BANK_SPEF) \
+	  BANK_SDC=$(BANK_VIEWS)/l2f_bank_views.sdc BANK_CLOCK_SLEW=$(TOP_BANK_CLOCK_SLEW_$(1)) CLOCK_FILE=$(2) \
+	  $(call run_pnr_script,flow/l2f_top/bank_clock.tcl,$(2:.txt=.log))
+	cat $(2)
+endef
+
+$(TOP_BANK_CLOCK): $(TOP_BANK_FINAL_DB) $(TOP_BANK_SPEF) $(BANK_VIEWS)/l2f_bank_views.sdc flow/l2f_top/bank_clock.tcl
+	$(call top_bank_clock,slow,$@)
+
+$(TOP_BANK_CLOCK_FAST): $(TOP_BANK_FINAL_DB) $(TOP_BANK_SPEF) $(BANK_VIEWS)/l2f_bank_views.sdc \
+  flow/l2f_top/bank_clock.tcl
+	$(call top_bank_clock,fast,$@)
 
 # clock tree from the placement after its timing repair, which the flow's own tree step would not start from
 $(TOP)/cts.key: $(TOP)/3_place.def $(TOP_BANK_CLOCK) FORCE
@@ -175,21 +194,30 @@ $(TOP)/5_route.def: $(TOP)/5_1_grt.def
 # a last repair on the routed database, timed on extracted wires: the touched nets are routed again
 .PHONY: eco-top
 eco-top: $(TOP)/5_eco.def
-ECO_SETUP_MARGIN ?= 0
+# The setup margin: with the banks' clock pins trimmed after the tree, the repair after the tree took another
+# course and the worst setup path (cmd_data[5] to the fill command gate's enable) came out of the ECO at 16.3 ps
+# (31.7 ps before); with 25 ps asked here the flat preview on the flow's extraction read 41.1 ps
+TOP_ECO_SETUP_MARGIN := 25
 # sign-off timed a port path 2.2 ps worse for hold than this stage's extraction did (cmd_data[8] to
 # u_fill.command_tag[0], fast corner, top-12), so the repair asks for a margin. It is 10 ps: top-13 and top-14
 # were built with the bank ECO's 10 ps, which the Makefile sets before this file is read, where 5 ps was meant;
 # the value is now the top's own and stays at what those runs used
 TOP_ECO_HOLD_MARGIN := 10
 
-$(TOP)/eco.key: $(TOP)/5_route.def FORCE
-	$(call stamp,$@,$(TOP)/route.key flow/l2f_top/eco.tcl flow/l2f_top/dead_cells.tcl,$(ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
+# The bank's ports are held to its hold budgets with this margin over them, at both corners; flat-04 put u_bank0's
+# scan_out[3] 4 ps beyond its budget, which the top's timing of the bank's view does not see
+TOP_BANK_BUDGET_MARGIN := 5
+
+$(TOP)/eco.key: $(TOP)/5_route.def $(TOP_BANK_CLOCK_FAST) FORCE
+	$(call stamp,$@,$(TOP)/route.key flow/l2f_top/eco.tcl flow/l2f_top/bank_budgets.tcl flow/l2f_top/dead_cells.tcl \
+	  $(BANK_SDC) $(TOP_BANK_CLOCK) $(TOP_BANK_CLOCK_FAST),$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_BANK_BUDGET_MARGIN))
 
 $(TOP)/5_eco.def: $(TOP)/eco.key
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
-	$(TOP_FLOW_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST), \
+	$(TOP_FLOW_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  L2F_BANK_SDC=$(abspath $(BANK_SDC)) L2F_BANK_CLOCK_FAST=$(abspath $(TOP_BANK_CLOCK_FAST)) \
+	  BANK_BUDGET_MARGIN=$(TOP_BANK_BUDGET_MARGIN) $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST), \
 	  run RUN_SCRIPT=$(abspath flow/l2f_top/eco.tcl) RUN_LOG_NAME_STEM=5_eco)
 	$(call save_top_stage,5_eco,5_eco)
 
