@@ -46,5 +46,5 @@ signoff-status-run:
 signoff-build: final-bank views-bank final-top views-top
 
 # the project's own checks: scan shift through every chain, four-state reset check, flat timing, the top's static
-# drop with the banks' current spread over their pins, targets
-signoff-own: scan-sim xcheck flat ir-top targets
+# drop with the banks' current spread over their pins, targets, and the top's M4 clearance to the banks' strip wires
+signoff-own: scan-sim xcheck flat ir-top targets strip-clearance

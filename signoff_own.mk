@@ -332,3 +332,22 @@ ir-top-fails:
 	  echo "ir-top-fails: the check passed a bank fed from one strap"; exit 1; fi
 	grep '^ir_top: FAIL, worst static drop' $(IR_TOP_BAD)/one_strap/ir_top.txt
 	grep '^VDD  pins .* over the limit$$' $(IR_TOP_BAD)/one_strap/ir_top.txt
+
+# ---- the top's M4 wires against the bank's own M4 wires in its open pin strips, over the whole die (the sign-off's
+# deck reads only the windows that it draws)
+STRIP_CLEARANCE := $(BUILD)/strip_clearance
+STRIP_CASES := tests/cases/strip_clearance
+
+.PHONY: strip-clearance strip-clearance-fails
+strip-clearance:
+	mkdir -p $(STRIP_CLEARANCE)
+	for input in $(TOP_BANK_LEF) $(TOP)/6_final.def; do \
+	  test -s $$input || { echo "strip_clearance: FAIL, $$input is missing" | tee $(STRIP_CLEARANCE)/report.txt; exit 1; }; \
+	done
+	python3 scripts/check_strip_clearance.py $(TOP_BANK_LEF) $(TOP)/6_final.def | tee $(STRIP_CLEARANCE)/report.txt
+
+# on the stand-in abstract, a patch 36 nm beyond the bank's strip wire fails, and one at 40 nm passes
+strip-clearance-fails:
+	if python3 scripts/check_strip_clearance.py $(STRIP_CASES)/abstract.lef $(STRIP_CASES)/gap_36.def; then \
+	  echo "strip-clearance-fails: the check passed a patch 36 nm from the bank's wire"; exit 1; fi
+	python3 scripts/check_strip_clearance.py $(STRIP_CASES)/abstract.lef $(STRIP_CASES)/gap_40.def

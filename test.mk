@@ -19,7 +19,7 @@ test:
 
 # the top's mutants take longest, so they start first and the bank's flow and checks run beside them
 ci-steps: ci-function-top ci-stage-bank ci-stage-bank-faults ci-equivalence-bank ci-equivalence-bank-fault \
-  ci-floorplan-bank ci-early-bank ci-early-top ci-function-bank
+  ci-floorplan-bank ci-early-bank ci-early-top ci-function-bank ci-strip-clearance
 
 # ---- function: lock, design, bench, coverage and mutants of each level, each run in a folder of its own
 .PHONY: ci-function-bank ci-function-top
@@ -199,3 +199,8 @@ ci-synth-top: ci-views-bank
 ci-early-top: ci-synth-top
 	$(call timed,early_top,signoff run signoff/l2f_top.toml -D bank_views=$(CI_VIEWS_BANK) \
 	  --early $(CI_SYNTH_TOP)/l2f_top.v -j $(THREADS) --out $(CI)/early_top)
+
+# ---- the check of the top's M4 clearance to the bank's strip wires, on its stand-in cases
+.PHONY: ci-strip-clearance
+ci-strip-clearance:
+	$(call timed,strip_clearance,$(CI_MAKE) strip-clearance-fails)
