@@ -208,3 +208,66 @@ specification allows one rebudget, the budget stays as it is and the excess stan
 The flat run on bank-30 and top-14 (``flat-03``, run signoff-02) had the same budget and showed a different single
 excess: ``u_bank1``'s ``rsp_valid`` was taken at 638.0 ps against 625 ps, because that bank's output registers took
 their clock about 40 ps after its input registers; its ``req_data`` arrived by 595.0 ps.
+
+The top held to the budgets
+---------------------------
+
+From commit 27c80c5 the top's ECO checks each bank port against the bank's minimum port delays at both corners and
+buffers the top's side of any port within 5 ps of its budget (``doc/top_floorplan.rst``, Repair on the routed
+layout), and the top aligns the banks' clock pins with a latency of their port registers read as its tree drives
+them. Run ``flat-06`` (part of ``make signoff`` in run signoff-05): top-17 and bank-31, slow corner, functional mode.
+The budgets are those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget max (ps)
+     - Worst flat max (ps)
+     - Instance
+     - Budget min (ps)
+     - Worst flat min (ps)
+     - Instance
+   * - ``req_`` in
+     - 600, ``req_data`` 670
+     - 602.3 (``req_data``)
+     - ``u_bank0`` (``u_bank1`` 600.1, far banks 436.0 to 489.7)
+     - 20
+     - 61.7
+     - ``u_bank0``
+   * - ``rsp_`` out
+     - 600, ``rsp_valid`` and ``rsp_tag`` 625
+     - 554.7 (``rsp_valid``)
+     - ``u_bank0`` (``u_bank1`` 535.9)
+     - −10
+     - 27.9
+     - ``u_bank2``
+   * - ``ack_`` out
+     - 600
+     - 228.8
+     - ``u_bank3``
+     - −10, ``ack_stream`` −47
+     - −31.6 (``ack_stream``)
+     - ``u_bank0``
+   * - ``rst_n``, scan, test in
+     - 500
+     - 358.0
+     - ``u_bank1``
+     - 20
+     - 67.9
+     - ``u_bank1``
+   * - ``scan_out`` out
+     - 500
+     - 234.5
+     - ``u_bank2``
+     - −53
+     - −33.9
+     - ``u_bank0``
+
+Every port meets its budget at the slow corner, ``u_bank0``'s ``scan_out[3]`` among them. At the fast corner, where
+the table was within its budgets in flat-04 (closest input 25.6 ps), six inputs of ``u_bank2`` now arrive before
+their minimum of 20 ps: ``req_tag[0]`` at 14.9 ps, ``req_tag[3]``, ``req_stream[2]``, ``req_tag[1]``, ``scan_in[5]``
+and ``req_tag[2]`` at up to 19.3 ps. The ECO's own count at that corner read the closest port 5.4 ps inside its
+budget, some 10 ps more than the flat run finds, and the cause is not yet found (``runs/flat-06.rst``). The flat run
+closes across ``u_bank2``'s ports with 33.1 ps of hold slack at the fast corner, and the excess stands in
+``signoff/pending``; the one rebudget that the specification allows is spent.

@@ -170,8 +170,11 @@ Every third M6 track belongs to the top: the tracks at 0.016 + 0.192 j um from t
 reserved one, so that neither the router nor the grid can use a reserved track. ``scripts/check_floorplan.tcl``
 fails if any M6 track of the layout lies on a reserved one, or any M6 wire, strap or pin comes within a wire and its
 spacing (0.048 um) of one. It passes on the routed bank's 9,629 M6 shapes. The abstract keeps the M6 shapes exactly
-and closes M1 to M5 (``scripts/abstract_lef.tcl``), and ``scripts/check_abstract.tcl`` checks the same clearance
-there.
+and closes M1 to M5 (``scripts/abstract_lef.tcl``), M4 but for a 0.5 um strip along the pin edge, and
+``scripts/check_abstract.tcl`` checks the same clearance there. In that strip the abstract keeps the bank's own M4
+wires that do not overlap a pin (197 of 1,664 shapes on bank-31) as obstructions, so that the top's router keeps its
+spacing to them: without them, top-16 put a via's M4 patch 36 nm from the end of such a wire, which the sign-off's
+deck marked (``runs/signoff-04.rst``).
 
 Power grid
 ----------

@@ -262,11 +262,21 @@ mend only the ends that miss hold; at zero or above it also pads those that meet
 
 The tree builder balances each bank's clock pin against the longest clock tree path of the bank's view, but the
 bank's port registers, which exchange data with the spine's registers, sit at their own mean latency from that pin.
-``flow/l2f_top/bank_clock.tcl`` finds it in the bank's routed database with its parasitics (215.5 ps at the slow
-corner on bank-29), and the hook delays each bank's clock pin with ``BUFx2`` cells while that brings the bank's port
-registers nearer to ``clk``'s mean latency at the slow corner. On bank-29 they are within 17.5 ps of it without a
-cell, and a cell would put them 20 ps past it; on bank-27 each bank took one or two (top-12). On bank-31, whose
-port registers sit 190.4 ps from the pin, they are within 7.2 ps of it, and no bank takes a cell (top-15).
+``flow/l2f_top/bank_clock.tcl`` finds it in the bank's routed database with its parasitics, at each corner, as the
+top drives the pin: from the bank's constraints without their driving cells (the views' file) and with the slew
+that the top's tree gives at the banks' clock pins (25 ps at the slow corner and 11 ps at the fast one; flat-04 saw
+19 to 28 and 9 to 13 ps). On bank-31 it reads 177.3 ps (slow) and 100.4 ps (fast). Until top-15 it was read with
+the constraints' ``BUFx4`` driving cell on the clock port, 190.4 ps at the slow corner against 179.9 ps in flat-04,
+and the banks' port registers sat that much earlier than the hook meant.
+
+The hook first delays each bank's clock pin with ``BUFx2`` cells while that brings the bank's port registers nearer
+to ``clk``'s mean latency at the slow corner; on bank-31 a cell moves a bank by some 40 ps, and none is taken. As a
+finer step it then tries one buffer of each size from ``BUFx4f`` to ``BUFx24`` on the pin and keeps the one that
+brings the port registers nearest the mean without more slew at the pin than it had, or none where no size comes
+nearer. In top-16 ``u_bank0`` took a ``BUFx12f`` (20.3 to 0.7 ps from the mean at placement) and the other three
+banks, 8 to 10 ps before the mean, none, since the smallest step would have taken them 10 ps or more past it. In
+top-17, whose placement differs after the abstract's change at the pin strip, the tree itself left the four banks'
+port registers 1.5 to 4.5 ps past the mean, and no bank takes a cell.
 
 ``axil_clk`` reaches its pin aligned with ``clk``, and the paths between the two are timed as one synchronous pair
 with the 100 ps of pin skew in their uncertainty. Its tree of 59 registers is far shorter than ``clk``'s, so the hook
@@ -296,7 +306,23 @@ come back after. The final stage starts from its database. The hold margin is 10
 input path from ``cmd_data[8]`` to ``u_fill.command_tag[0]`` 2.2 ps worse than this stage's extraction did, and
 missed it by 0.75 ps at the fast corner. A margin of 5 ps was meant at first, but the bank ECO's 10 ps, set earlier
 in the Makefile under the same name, took its place in top-13 and top-14; the top's margin now has a name of its
-own and keeps the 10 ps that those runs used.
+own and keeps the 10 ps that those runs used. The setup margin is 25 ps: with the banks' clock pins trimmed, the
+repair after the tree took another course, and in a trial the ECO left the input path from ``cmd_data[5]`` to the
+fill unit's command clock gate at 16.3 ps, against 31.7 ps before.
+
+The top's timing of the bank's view meets hold with the bank's real port delays, which are better than its budgets,
+so it cannot see a port that asks more of the bank than its budget gives (flat-04 found ``u_bank0``'s
+``scan_out[3]`` needing 57.0 ps of hold against 53 ps). After the repair, ``flow/l2f_top/bank_budgets.tcl`` reads the
+minimum port delays from the bank's constraints and counts each of the 5,864 bank ports at both corners as the flat
+run does, from the bank's clock pin arrival plus its port registers' latency: an input's earliest arrival, and for
+an output the earliest arrival that the top's capture allows. A port within 5 ps of its budget gets a ``BUFx2`` on
+the top's side of its pin, again until it is not; the stage fails if eight buffers do not bring it there. The ports
+that it buffered and the closest port at each corner are written to ``5_eco_budgets.txt`` among the stage's reports.
+In top-17 it buffered 18 inputs of ``u_bank2`` and ``u_bank3`` at the fast corner and read the closest port 5.4 ps
+inside its budget there; the flat run on the sign-off's extraction (flat-06) still finds six inputs of ``u_bank2``
+up to 5.1 ps beyond it at that corner, so the stage's count at the fast corner reads some 10 ps optimistic, for a
+cause not yet found (``signoff/pending``). At the slow corner, where flat-04 had found ``scan_out[3]`` beyond its
+budget, every port meets it.
 
 Final layout and views
 ----------------------

@@ -70,3 +70,7 @@ bank-31,l2f_bank,route,58.7,0,6.3,-,0,13239,13728,cb374f4
 bank-31,l2f_bank,eco,58.7,0,10.1,-,0,13239,13728,cb374f4
 top-15,l2f_top,ECO,31.7,0,12.9,-,0,8124,52865,cb374f4
 flat-04,both,flat timing of top-15 with bank-31,35.4,0,12.6,-,-,-,-,cb374f4
+top-16,l2f_top,sign-off (drc failed: 2 M4.S.2 markers at a bank's pin strip),28.5,0,12.7,-,2,8136,52677,27c80c5
+flat-05,both,flat timing of top-16 with bank-31,34.1,0,12.8,-,-,-,-,27c80c5
+top-17,l2f_top,ECO,80.6,0,12.2,-,0,8033,51921,dac43bd
+flat-06,both,flat timing of top-17 with bank-31,81.8,0,11.1,-,-,-,-,dac43bd
