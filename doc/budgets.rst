@@ -268,6 +268,8 @@ Every port meets its budget at the slow corner, ``u_bank0``'s ``scan_out[3]`` am
 the table was within its budgets in flat-04 (closest input 25.6 ps), six inputs of ``u_bank2`` now arrive before
 their minimum of 20 ps: ``req_tag[0]`` at 14.9 ps, ``req_tag[3]``, ``req_stream[2]``, ``req_tag[1]``, ``scan_in[5]``
 and ``req_tag[2]`` at up to 19.3 ps. The ECO's own count at that corner read the closest port 5.4 ps inside its
-budget, some 10 ps more than the flat run finds, and the cause is not yet found (``runs/flat-06.rst``). The flat run
+budget, some 10 ps more than the flat run finds: the top's timing of the bank's view puts ``u_bank2``'s clock pin
+7 ps earlier and ``req_tag[0]`` 7 ps later than the flat run does, for a cause not yet separated
+(``runs/flat-06.rst``). The flat run
 closes across ``u_bank2``'s ports with 33.1 ps of hold slack at the fast corner, and the excess stands in
 ``signoff/pending``; the one rebudget that the specification allows is spent.

@@ -56,8 +56,11 @@ and 421.8 ps in flat-04), since the top now aligns the banks with a latency read
 At the fast corner six inputs of ``u_bank2`` arrive earlier than the bank's budget of 20 ps allows:
 ``req_tag[0]`` at 14.9 ps, ``req_tag[3]`` 15.7, ``req_stream[2]`` 16.3, ``req_tag[1]`` 17.3, ``scan_in[5]``
 18.5 and ``req_tag[2]`` 19.3 ps. The top's ECO holds each port to its budget at both corners, but its own count
-read the closest port 5.4 ps inside at the fast corner, some 10 ps more than this run finds; the cause is not yet
-found (the bank's port-register latency at the fast corner is read with the bank's flow extraction and 11 ps of slew,
-the top's timing with the ECO's own extraction). The flat run still closes across ``u_bank2``'s ports with
+read the closest port 5.4 ps inside at the fast corner, some 10 ps more than this run finds. A session on top-17's
+final database with the flow's extraction and the bank's fast view, as the ECO times it, puts ``u_bank2``'s clock pin
+at 131.0 ps (mean of early and late) and ``req_tag[0]`` at 262.2 ps, which counts 30.8 ps with the bank's latency of
+100.4 ps; this run puts the pin at 138.0 ps, ``req_tag[0]`` at 255.4 ps and the bank's port registers 102.5 ps after
+the pin, 14.9 ps. Each of the three terms leans the same way; whether the bank's view loads the clock and input pins
+otherwise than the bank's netlist does, or the two extractions differ, is not yet separated. The flat run still closes across ``u_bank2``'s ports with
 33.1 ps of hold slack at the fast corner. The excess stands in ``signoff/pending``. The budget table at the slow
 corner is in ``doc/budgets.rst``.

@@ -152,6 +152,9 @@ their mean at the slow corner (29.3 ps in signoff-03, 26.0 ps in signoff-04) and
 port group meets its budget at the slow corner, ``scan_out`` included. At the fast corner six inputs of ``u_bank2``
 arrive up to 5.1 ps before their budget, which the ECO's own count did not see (``signoff/pending``).
 
-Not run by ``make signoff``: the checks of the own scripts on bad inputs (``make scan-sim-fails xcheck-fails
-flat-fails targets-fails ir-top-fails signoff-status-fails``; ``make strip-clearance-fails`` runs in CI), and the full
-DRC deck on every window of either layout.
+Not run by ``make signoff``: the checks of the own scripts on bad inputs, and the full DRC deck on every window of
+either layout. The checks on bad inputs were run one by one on this run's build after it ended, and each failed on
+its bad input as it should (``make scan-sim-fails``: chain 3 of the reconnected bank netlist with 180 errors;
+``xcheck-fails``: ``axil_wready`` unknown in 200 samples without the reset; ``flat-fails``, ``targets-fails``,
+``ir-top-fails``, ``strip-clearance-fails``, ``signoff-status-fails``: exit 0 each, that is, the check under test
+failed). ``make strip-clearance-fails`` also runs in CI.
