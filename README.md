@@ -98,7 +98,10 @@ the floorplan check and the M4 clearance check on its stand-in cases. Other targ
 | `make scan-sim xcheck flat ir-top targets strip-clearance` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
 | `make model` | the Murphi models of the fence protocol and the bank pipeline (outside CI; needs rumur) |
 
-`build/` may be a link to a folder elsewhere. The tools the project needs are the sign-off command `signoff`,
+`build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and a
+level built again in the same folder repeats exactly. A top built under another build folder took another course
+after synthesis in a trial (other repair buffers, setup within a few ps), so the figures above hold for builds in
+`build/`. The tools the project needs are the sign-off command `signoff`,
 the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, ngspice, KLayout and Python 3 with numpy, and
 the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs.
