@@ -100,7 +100,7 @@ the floorplan check and the M4 clearance check on its stand-in cases. Other targ
 
 `build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and a
 level built again in the same folder repeats exactly. A top built under another build folder took another course
-after synthesis in a trial (other repair buffers, setup within a few ps), so the figures above hold for builds in
+after synthesis in a trial (other buffers from the ECO, other slack), so the figures above hold for builds in
 `build/`. The tools the project needs are the sign-off command `signoff`,
 the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, ngspice, KLayout and Python 3 with numpy, and
 the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
