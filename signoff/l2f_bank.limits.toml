@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# partition outline fixed at RTL freeze: die 127.818 x 190.350 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24330.2
