@@ -144,6 +144,12 @@ $(BANK)/6_final.gds: $(BANK)/final.key
 	cp $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(BANK)/
 	cp $(BANK_RESULTS)/6_final.gds $@
 
+# The parasitics that the flow hands on come from OpenROAD's extractor with the cuts' resistance, as the sign-off
+# extracts them: the router's own extraction leaves the cuts out (tools/README.rst). $(call extract_level,...) is in
+# flat.mk.
+$(BANK)/6_final_vias.spef: $(BANK)/6_final.gds scripts/extract_spef.tcl flow/cut_rc.tcl
+	$(call extract_level,$(BANK)/6_final.def,$(MACRO_LEFS),$@)
+
 # views for the top: one Liberty model a corner, each in a session with that corner alone, from the constraints
 # without their driving cells, and the abstract, in which the reserved M6 tracks stay free
 BANK_VIEWS := $(BANK)/views
@@ -156,9 +162,9 @@ $(BANK_VIEWS)/l2f_bank_views.sdc: $(BANK_SDC)
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
-$(BANK_VIEWS)/l2f_bank_%.lib: $(BANK)/6_final.gds $(BANK_VIEWS)/l2f_bank_views.sdc scripts/write_views.tcl
+$(BANK_VIEWS)/l2f_bank_%.lib: $(BANK)/6_final_vias.spef $(BANK_VIEWS)/l2f_bank_views.sdc scripts/write_views.tcl
 	CORNER=$* LIBS="$(VIEW_LIBS_$*)" VIEWS_DIR=$(BANK_VIEWS) ODB_FILE=$(BANK)/6_final.odb \
-	SPEF_FILE=$(BANK)/6_final.spef VIEWS_SDC=$(BANK_VIEWS)/l2f_bank_views.sdc \
+	SPEF_FILE=$(BANK)/6_final_vias.spef VIEWS_SDC=$(BANK_VIEWS)/l2f_bank_views.sdc \
 	  $(call run_pnr_script,scripts/write_views.tcl,$(BANK_VIEWS)/$*.log)
 	test -s $@
 

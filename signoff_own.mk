@@ -13,7 +13,7 @@ SCAN_MODELS := $(SCAN_CELLS)/cells.v $(SCAN_CELLS)/clock_gates.v tb/fakeram_256x
 SCAN_BANK_FINAL := $(firstword $(wildcard $(BANK)/6_final.v $(BANK_RESULTS)/6_final.v))
 SCAN_BANK_ROUTED := $(wildcard $(BANK)/5_3_eco.odb $(BANK)/5_2_route.odb)
 SCAN_TOP_FINAL := $(firstword $(wildcard $(TOP)/6_final.v $(TOP_RESULTS)/6_final.v))
-SCAN_TOP_ROUTED := $(wildcard $(TOP)/5_eco.odb $(TOP)/5_route.odb)
+SCAN_TOP_ROUTED := $(wildcard $(TOP)/5_budgets.odb $(TOP)/5_eco.odb $(TOP)/5_route.odb)
 
 # $(call scan_netlist,MODULE,FINAL,ROUTED,DIR) copies the netlist into DIR and names its source in DIR/source.txt.
 # A netlist is written from a copy of the database, since the flow may be rewriting it.

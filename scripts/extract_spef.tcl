@@ -9,6 +9,7 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 
 # the kit has one set of extraction rules, so one SPEF serves the slow and the fast corner
+source [file join [file dirname [info script]] .. flow cut_rc.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_FILE)

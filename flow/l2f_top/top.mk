@@ -25,7 +25,7 @@ TOP_BANK_CHAINS := $(TOP)/bank_chains.txt
 
 # the mean clock latency of the bank's port registers, from its routed database and parasitics
 TOP_BANK_FINAL_DB ?= $(BANK)/6_final.odb
-TOP_BANK_SPEF ?= $(BANK)/6_final.spef
+TOP_BANK_SPEF ?= $(BANK)/6_final_vias.spef
 TOP_BANK_CLOCK := $(TOP)/bank_clock.txt
 
 # the layout flow leaves scan_en and test_mode free, and reads the constraints again after the tree
@@ -204,27 +204,83 @@ TOP_ECO_SETUP_MARGIN := 25
 # the value is now the top's own and stays at what those runs used
 TOP_ECO_HOLD_MARGIN := 10
 
-# The bank's ports are held to its hold budgets with this margin over them, at both corners; flat-04 put u_bank0's
-# scan_out[3] 4 ps beyond its budget, which the top's timing of the bank's view does not see
-TOP_BANK_BUDGET_MARGIN := 5
+# the ECO times the routed top on OpenROAD's extraction with the cuts' resistance, as the sign-off does: the
+# router's own extraction, without them, read u_bank2's clock pin 10 ps early at the fast corner (runs/top-18.rst)
+$(TOP)/5_route_vias.spef: $(TOP)/5_route.def scripts/extract_spef.tcl flow/cut_rc.tcl
+	$(call extract_level,$<,$(TOP_BANK_LEF),$@)
 
-$(TOP)/eco.key: $(TOP)/5_route.def $(TOP_BANK_CLOCK_FAST) FORCE
-	$(call stamp,$@,$(TOP)/route.key flow/l2f_top/eco.tcl flow/l2f_top/bank_budgets.tcl flow/l2f_top/dead_cells.tcl \
-	  $(BANK_SDC) $(TOP_BANK_CLOCK) $(TOP_BANK_CLOCK_FAST),$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_BANK_BUDGET_MARGIN))
+$(TOP)/eco.key: $(TOP)/5_route_vias.spef FORCE
+	$(call stamp,$@,$(TOP)/route.key $(TOP)/5_route_vias.spef flow/l2f_top/eco.tcl flow/l2f_top/dead_cells.tcl,\
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
 
 $(TOP)/5_eco.def: $(TOP)/eco.key
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  L2F_BANK_SDC=$(abspath $(BANK_SDC)) L2F_BANK_CLOCK_FAST=$(abspath $(TOP_BANK_CLOCK_FAST)) \
-	  BANK_BUDGET_MARGIN=$(TOP_BANK_BUDGET_MARGIN) $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST), \
+	  ECO_SPEF=$(abspath $(TOP)/5_route_vias.spef) $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST), \
 	  run RUN_SCRIPT=$(abspath flow/l2f_top/eco.tcl) RUN_LOG_NAME_STEM=5_eco)
 	$(call save_top_stage,5_eco,5_eco)
 
-# the final stage starts from the ECO's database
-TOP_ROUTED := 5_eco
+# The bank's ports are held to its hold budgets at both corners, on the ECO's routed wires as the sign-off extracts
+# them, each port's count corrected by a flat run on the same layout: a port within the margin of its budget gets
+# buffers on the top's side. Unbuffered ports then agreed with the flat run within 0.4 ps, but a port whose driver
+# became a new buffer was counted up to 8.3 ps above the flat run at the fast corner (runs/top-18.rst), so the
+# margin is 10 ps.
+TOP_BANK_BUDGET_MARGIN := 10
 
-$(TOP)/final.key: $(TOP)/5_eco.def FORCE
+$(TOP)/5_eco_vias.spef: $(TOP)/5_eco.def scripts/extract_spef.tcl flow/cut_rc.tcl
+	$(call extract_level,$<,$(TOP_BANK_LEF),$@)
+
+# the flat run on the ECO's layout, both corners in functional mode, that corrects the stage's count port by port
+TOP_BUDGET_FLAT := $(TOP)/budget_flat
+
+$(TOP)/5_eco.v: $(TOP)/5_eco.def scripts/write_netlist.tcl
+	ODB_FILE=$(TOP)/5_eco.odb REMOVED_PORTS= NETLIST=$@ $(call run_pnr_script,scripts/write_netlist.tcl,$@.log)
+
+define top_budget_flat
+$(TOP_BUDGET_FLAT)/$(1)_func/ports.tsv: $(TOP)/5_eco.v $(TOP)/5_eco_vias.spef $(BANK)/6_final_vias.spef scripts/flat_timing.tcl
+	mkdir -p $$(@D)
+	FLAT_CORNER=$(1) FLAT_MODE=func FLAT_OUT=$$(@D) FLAT_LIBS="$$(FLAT_LIBS_$(1))" FLAT_BANK_NETLIST=$(BANK)/6_final.v \
+	  FLAT_TOP_NETLIST=$(TOP)/5_eco.v FLAT_BANK_SPEF=$(BANK)/6_final_vias.spef FLAT_TOP_SPEF=$(TOP)/5_eco_vias.spef \
+	  FLAT_BANK_SDC=$(BANK_SDC) FLAT_TOP_SDC=$(TOP_SDC) \
+	  $$(call run_pnr_script,scripts/flat_timing.tcl,$$(@D)/session.log) || { tail -5 $$(@D)/session.log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call top_budget_flat,$(corner))))
+
+$(TOP)/budgets.key: $(TOP)/5_eco_vias.spef $(TOP_BANK_CLOCK) $(TOP_BANK_CLOCK_FAST) \
+  $(TOP_BUDGET_FLAT)/slow_func/ports.tsv $(TOP_BUDGET_FLAT)/fast_func/ports.tsv FORCE
+	$(call stamp,$@,$(TOP)/eco.key $(TOP)/5_eco_vias.spef flow/l2f_top/budgets.tcl flow/l2f_top/bank_budgets.tcl \
+	  $(BANK_SDC) $(TOP_BANK_CLOCK) $(TOP_BANK_CLOCK_FAST) $(TOP_BUDGET_FLAT)/slow_func/ports.tsv \
+	  $(TOP_BUDGET_FLAT)/fast_func/ports.tsv,$(TOP_BANK_BUDGET_MARGIN))
+
+.PHONY: budgets-top
+budgets-top: $(TOP)/5_budgets.def
+$(TOP)/5_budgets.def: $(TOP)/budgets.key
+	mkdir -p $(TOP)/reports
+	cp $(TOP)/5_eco.odb $(TOP_RESULTS)/5_eco.odb
+	$(TOP_FLOW_ENV) L2F_BANK_SDC=$(abspath $(BANK_SDC)) BUDGET_SPEF=$(abspath $(TOP)/5_eco_vias.spef) \
+	  L2F_BANK_CLOCK_FAST=$(abspath $(TOP_BANK_CLOCK_FAST)) BANK_BUDGET_MARGIN=$(TOP_BANK_BUDGET_MARGIN) \
+	  BANK_BUDGET_FLAT=$(abspath $(TOP_BUDGET_FLAT)) BANK_BUDGET_REPORT=$(abspath $(TOP)/reports/budgets) $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST), \
+	  run RUN_SCRIPT=$(abspath flow/l2f_top/budgets.tcl) RUN_LOG_NAME_STEM=5_budgets)
+	$(call save_top_stage,5_budgets,5_budgets)
+	grep 'bank_budgets:\|budgets:' $(TOP_ORFS)/logs/asap7/l2f_top/base/5_budgets.log
+
+# the final stage starts from the budget stage's database
+TOP_ROUTED := 5_budgets
+
+# the same count on the final layout, without repair, in functional mode as the flat run times it
+.PHONY: budget-count-top
+budget-count-top: $(TOP)/reports/final_budgets.txt
+$(TOP)/reports/final_budgets.txt: $(TOP)/6_final_vias.spef $(TOP_BANK_CLOCK) $(TOP_BANK_CLOCK_FAST) \
+  flow/l2f_top/bank_budgets.tcl scripts/budget_count.tcl
+	mkdir -p $(dir $@)
+	SLOW_LIBS="$(SLOW_LIBS) $(TOP_BANK_LIB)" FAST_LIBS="$(FAST_LIBS) $(TOP_BANK_FAST_LIB)" ODB_FILE=$(TOP)/6_final.odb \
+	SPEF_FILE=$(TOP)/6_final_vias.spef L2F_SDC=$(TOP_SDC) L2F_BANK_SDC=$(BANK_SDC) L2F_BANK_CLOCK=$(TOP_BANK_CLOCK) \
+	L2F_BANK_CLOCK_FAST=$(TOP_BANK_CLOCK_FAST) BANK_BUDGET_MARGIN=$(TOP_BANK_BUDGET_MARGIN) \
+	BANK_BUDGET_REPORT=$(TOP)/reports/final_budgets $(call run_pnr_script,scripts/budget_count.tcl,$(TOP)/reports/final_budgets.log)
+	grep 'bank_budgets:' $(TOP)/reports/final_budgets.log
+
+$(TOP)/final.key: $(TOP)/$(TOP_ROUTED).def FORCE
 	$(call stamp,$@,$(TOP)/$(TOP_ROUTED).odb $(TOP_CONFIG) flow/l2f_top/final_rc.tcl flow/l2f_top/gds_pins.py \
 	  $(TOP_BANK_GDS))
 
@@ -268,17 +324,20 @@ TOP_VIEW_LIBS_slow = $(SLOW_LIBS) $(TOP_BANK_LIB)
 TOP_VIEW_LIBS_fast = $(FAST_LIBS) $(TOP_BANK_FAST_LIB)
 TOP_VIEW_LIBS_typical = $(TYP_LIBS) $(TOP_BANK_TYP_LIB)
 
-$(TOP_VIEWS)/l2f_top.lef: $(TOP)/6_final.gds flow/l2f_top/views.tcl flow/l2f_top/abstract.tcl
+$(TOP)/6_final_vias.spef: $(TOP)/6_final.gds scripts/extract_spef.tcl flow/cut_rc.tcl
+	$(call extract_level,$(TOP)/6_final.def,$(TOP_BANK_LEF),$@)
+
+$(TOP_VIEWS)/l2f_top.lef: $(TOP)/6_final_vias.spef flow/l2f_top/views.tcl flow/l2f_top/abstract.tcl
 	mkdir -p $(TOP_VIEWS)
 	cp $(TOP)/6_final.gds $(TOP_VIEWS)/l2f_top.gds
 	cp $(TOP)/6_final.v $(TOP_VIEWS)/l2f_top.v
-	cp $(TOP)/6_final.spef $(TOP_VIEWS)/l2f_top.spef
+	cp $(TOP)/6_final_vias.spef $(TOP_VIEWS)/l2f_top.spef
 	cp $(TOP_SDC) $(TOP_VIEWS)/l2f_top.sdc
 	grep -q '^set_driving_cell' $(TOP_SDC)
 	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/l2f_top_views.sdc
 	$(foreach corner,slow typical fast, \
 	  VIEW_CORNER=$(corner) VIEW_LIBS="$(TOP_VIEW_LIBS_$(corner))" ODB_FILE=$(TOP)/6_final.odb \
-	  SPEF_FILE=$(TOP)/6_final.spef VIEW_SDC=$(TOP_VIEWS)/l2f_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
+	  SPEF_FILE=$(TOP)/6_final_vias.spef VIEW_SDC=$(TOP_VIEWS)/l2f_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
 	  $(call run_pnr_script,flow/l2f_top/views.tcl,$(TOP_VIEWS)/views_$(corner).log);)
 	ODB_FILE=$(TOP)/6_final.odb LEF_FILE=$@ \
 	  $(call run_pnr_script,flow/l2f_top/abstract.tcl,$(TOP_VIEWS)/abstract.log)
