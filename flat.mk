@@ -74,14 +74,26 @@ $(FLAT)/budgets.csv: $(FLAT)/slow_func/summary.txt
 # the flat run fails on any failing endpoint, after printing all of it
 flat_failing = grep -q 'failing endpoints [1-9]' $(1)
 
+# and on any port of the four instances beyond its budget in functional mode at either corner: $(call
+# flat_beyond,PORTS.TSV) prints those ports and fails if there is one or if a line is not a port's figures
+flat_beyond = awk -F'\t' 'NR == 1 { if ($$0 != "port\tdirection\tbudget_max_ps\tbudget_min_ps\tflat_max_ps\tflat_min_ps") bad = 1; next } \
+  NF != 6 { bad = 1; next } $$5 == "untimed" { next } \
+  $$5 !~ /^-?[0-9.]+$$/ || $$6 !~ /^-?[0-9.]+$$/ { bad = 1; next } \
+  $$5 + 0 > $$3 + 0 || $$6 + 0 < $$4 + 0 { print FILENAME ": " $$1 " beyond its budget: " $$5 " / " $$6 " against " $$3 " / " $$4; beyond++ } \
+  END { if (bad) print FILENAME ": unparsed"; exit (bad || beyond) ? 1 : 0 }' $(1)
+
 .PHONY: flat flat-fails
 flat: $(FLAT)/summary.txt $(FLAT)/budgets.csv
 	cat $(FLAT)/summary.txt
 	column -s, -t $(FLAT)/budgets.csv
-	if $(call flat_failing,$(FLAT)/summary.txt); then echo "flat: FAIL"; exit 1; fi
+	status=0; \
+	if $(call flat_failing,$(FLAT)/summary.txt); then status=1; fi; \
+	for corner in slow fast; do $(call flat_beyond,$(FLAT)/$${corner}_func/ports.tsv) || status=1; done; \
+	if [ $$status != 0 ]; then echo "flat: FAIL"; exit 1; fi
 	echo "flat: PASS"
 
-# the flat run must stop on a top whose netlist lacks u_bank3, and fail at a 400 ps clock
+# the flat run must stop on a top whose netlist lacks u_bank3, fail at a 400 ps clock, and fail on a port 0.1 ps
+# before its minimum budget
 flat-fails: $(FLAT_TOP_NETLIST) $(FLAT_BANK_SPEF_slow) $(FLAT_TOP_SPEF_slow)
 	mkdir -p $(FLAT)/bad/missing_bank $(FLAT)/bad/fast_clock
 	sed 's/ u_bank3 (/ u_bank9 (/' $(FLAT_TOP_NETLIST) > $(FLAT)/bad/missing_bank/l2f_top.v
@@ -95,6 +107,10 @@ flat-fails: $(FLAT_TOP_NETLIST) $(FLAT_BANK_SPEF_slow) $(FLAT_TOP_SPEF_slow)
 	if ! $(call flat_failing,$(FLAT)/bad/fast_clock/summary.txt); then \
 	  echo "flat-fails: the flat run passed a 400 ps clock"; exit 1; fi
 	grep 'failing endpoints' $(FLAT)/bad/fast_clock/summary.txt
+	mkdir -p $(FLAT)/bad/early_port
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$6 = $$4 - 0.1 } { print }' $(FLAT)/fast_func/ports.tsv > $(FLAT)/bad/early_port/ports.tsv
+	if $(call flat_beyond,$(FLAT)/bad/early_port/ports.tsv); then \
+	  echo "flat-fails: the budget check passed a port 0.1 ps before its minimum"; exit 1; fi
 
 # targets: each level's final layout, the flat run's port registers and the sign-off's static drop
 SIGNOFF_BANK_REPORT ?= $(SIGNOFF_BANK_OUT)/report.json
