@@ -284,3 +284,4 @@ include test.mk
 include signoff_own.mk
 include flat.mk
 include signoff.mk
+include handoff.mk

@@ -2,9 +2,9 @@
 # judges the bank and then the top, and the own scripts run last. A level that fails does not stop the next one,
 # so that one run gives a verdict at every level; the target fails at the end if any step failed.
 SIGNOFF_LOG := $(BUILD)/signoff-run
-# each whole run renews the figures in runs/signoff.csv, which the record check compares the next run with;
-# SIGNOFF_FLAGS= leaves them as they are
-SIGNOFF_FLAGS ?= --record
+# A run compares its figures with runs/signoff.csv (the record check). After a change that moves them,
+# make signoff-record runs the same steps and renews the file, which is then committed with the reason.
+SIGNOFF_FLAGS ?=
 # the checks' own parallel jobs; the layout flow keeps THREADS, so that its results repeat
 SIGNOFF_JOBS ?= 8
 
@@ -12,6 +12,10 @@ SIGNOFF_JOBS ?= 8
 
 signoff: signoff-build
 	$(call signoff_steps,signoff,signoff-own)
+
+.PHONY: signoff-record
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
 # Each step's status is written whatever the step returns, since the recipe's shell stops at the first failing
 # command; the target fails if a step failed or if a status line is missing.
@@ -42,8 +46,8 @@ signoff-status-fails:
 signoff-status-run:
 	$(call signoff_steps,echo SIGNOFF stand-in,signoff-own-bad)
 
-# every level to GDS and its hand-off views
-signoff-build: final-bank views-bank final-top views-top
+# every level to GDS, its views and the hand-off folder
+signoff-build: final-bank views-bank final-top views-top handoff
 
 # the project's own checks: scan shift through every chain, four-state reset check, flat timing, the top's static
 # drop with the banks' current spread over their pins, targets, and the top's M4 clearance to the banks' strip wires
