@@ -49,7 +49,9 @@ if {[scan [read $clock_file] "port_registers %d latency %f" port_registers port_
   error "post_cts: $::env(L2F_BANK_CLOCK) gives no latency of the bank's port registers"
 }
 close $clock_file
-# A buffer that leaves the registers further from the mean than before is taken out again.
+# A buffer that takes the registers past the mean is taken out again, and the finer step below closes the rest. In
+# top-18 a BUFx2 kept because it came nearer took u_bank1's registers from 21.6 ps before the mean to 16.5 ps after
+# it, with 72.8 ps of slew at the pin, and the flat run found them up to 31.9 ps after the mean.
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
   set clock_iterm [[$block findInst $bank] findITerm clk]
   set pin [$clock_iterm getBBox]
@@ -63,7 +65,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
       -net_name ${bank}_clock_delay -location $location
     estimate_parasitics -placement
     set new_gap [expr {$target - [pin_arrival $bank/clk slow] - $port_latency}]
-    if {abs($new_gap) >= abs($gap)} {
+    if {$new_gap < 0} {
       set after [$clock_iterm getNet]
       set inst [[$after getFirstOutput] getInst]
       $clock_iterm disconnect
