@@ -15,15 +15,15 @@ l2f_bank,timed_endpoints,12722
 l2f_bank,wire_length_um,363380
 l2f_top,bench_fill_lines_per_kcycle,1000
 l2f_top,bench_read_latency_cycles,6
-l2f_top,cell_area_um2,8032.84
+l2f_top,cell_area_um2,8193.19
 l2f_top,core_area_um2,134135
 l2f_top,die_area_um2,137150
 l2f_top,excepted_endpoints,0
 l2f_top,exceptions,4
-l2f_top,hold_slack_ns,0.01109
+l2f_top,hold_slack_ns,0.013209
 l2f_top,period_ns,1
-l2f_top,power_mw,238.692
-l2f_top,setup_slack_ns,0.078103
-l2f_top,synth_cells,29594
+l2f_top,power_mw,238.989
+l2f_top,setup_slack_ns,0.02725
+l2f_top,synth_cells,29592
 l2f_top,timed_endpoints,59722
-l2f_top,wire_length_um,998837
+l2f_top,wire_length_um,1.00424e+06
