@@ -273,3 +273,57 @@ budget, some 10 ps more than the flat run finds: the top's timing of the bank's 
 (``runs/flat-06.rst``). The flat run
 closes across ``u_bank2``'s ports with 33.1 ps of hold slack at the fast corner, and the excess stands in
 ``signoff/pending``; the one rebudget that the specification allows is spent.
+
+Final table
+-----------
+
+From commit b6b95c8 the top holds the bank's ports to their minimum budgets in a stage of its own after the ECO,
+with each port's count corrected by a flat run on that layout (``runs/top-18.rst``), and the flat run fails on any
+port beyond its budget. Run ``flat-08`` (part of ``make signoff`` in the closing run signoff-07): top-19 and bank-31,
+functional mode, each figure the worst over the four instances, counted from the mean clock arrival at that
+instance's own port registers. The budgets are those of the rebudget above, which the partition's constraints hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget max (ps)
+     - Worst flat max, SS (ps)
+     - Budget min (ps)
+     - Worst flat min, SS (ps)
+     - Worst flat min, FF (ps)
+   * - ``req_`` in
+     - 600, ``req_data`` 670
+     - 579.1 (``u_bank0/req_data[446]``)
+     - 20
+     - 61.6 (``u_bank1/req_sector[1]``)
+     - 30.0 (``u_bank3/req_data[660]``)
+   * - ``rsp_`` out
+     - 600, ``rsp_valid`` and ``rsp_tag`` 625
+     - 564.2 (``u_bank0/rsp_valid``)
+     - −10
+     - 21.8 (``u_bank2/rsp_data[2]``)
+     - 16.1 (``u_bank2/rsp_data[2]``)
+   * - ``ack_`` out
+     - 600
+     - 330.6 (``u_bank3/ack_valid``)
+     - −10, ``ack_stream`` −47
+     - −23.3 (``u_bank0/ack_stream[0]``)
+     - −4.7 (``u_bank0/ack_stream[0]``)
+   * - ``rst_n``, scan, test in
+     - 500
+     - 321.4 (``u_bank1/rst_n``)
+     - 20
+     - 74.8 (``u_bank0/scan_in[3]``)
+     - 25.9 (``u_bank2/scan_in[7]``)
+   * - ``scan_out`` out
+     - 500
+     - 74.2 (``u_bank2/scan_out[0]``)
+     - −53
+     - −30.9 (``u_bank0/scan_out[2]``)
+     - −15.3 (``u_bank0/scan_out[2]``)
+
+Every port of the four instances meets its budget at both corners. The closest are the write data at the slow
+corner's maximum (579.1 ps against 670 ps; ``req_data[446]`` goes to both near banks) and the scan inputs at the
+fast corner's minimum (25.9 ps against 20 ps). The flat run closes at both corners in both modes: setup +27.0 ps
+at the slow corner and hold +13.2 ps at the fast one, both inside the top.

@@ -203,23 +203,45 @@ through its M6 supply pins. Each bump pad is declared as several feed points acr
 Size
 ----
 
+The first plan estimated each level's size before any RTL existed. The measured sizes below are those of the design
+with ``STREAMS`` = 4, from the closing run signoff-07: cells after synthesis (logic cells, without the macros),
+after placement (with the scan flops, the port buffers and the placement's repair), and in the final layout (with
+the clock trees, the hold buffers and the budget buffers), never counting fillers, decaps or taps. The sign-off's
+``size`` check allows synthesized cells up to 1.5 times its ``cells`` setting.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate
-     - Sign-off ``cells`` ceiling
-   * - ``l2f_bank``
-     - 21,000 placed cells and 8 macros
+     - Planned (first estimate)
+     - Synthesized
+     - Placed
+     - Final
+     - Sign-off ``cells`` setting
+   * - ``l2f_bank``, each of four
+     - 21,000 cells and 8 macros
+     - 9,028
+     - 11,590
+     - 13,728 and 8 macros
      - 42,000
    * - ``l2f_top``
      - 16,000 cells
+     - 29,592
+     - 40,310
+     - 53,337
      - 32,000
+   * - macro in all
+     - 100,000 cells
+     - 65,704
+     - 86,670
+     - 108,249
+     -
 
-``STREAMS`` is set after the first synthesis to bring the whole design nearest to 100,000 placed cells. The first
-synthesis with ``STREAMS`` = 4 gave 29,952 top cells and 9,053 per bank (bank-01 and the top's first synthesis),
-and the first placements 40,620 and 11,785 (top-07, bank-14), or 87,760 for the whole macro. After the clock
-trees and hold repair the routed design holds 51,864 and 14,340 (top-10, bank-27), or 109,224. A stream costs
-about 1,700 synthesized cells of queue and its share of the fence and error logic, so two streams more or less
-move the total by about 5,000 to 7,000 placed cells. With 100,000 between the placed and the routed count,
-``STREAMS`` stays at 4.
+The bank came out at less than half of its estimate because its control is small: every port is registered once,
+the sector-valid bits and the byte merge are plain registers and AND-OR logic, and 1,448 of its 2,489 flops are
+port registers. The top came out at about twice its estimate at synthesis, and at over three times in the final layout, because the spine carries the 1,024-bit write data and
+its mask to the banks through pipeline registers in the request spine and the scheduler, which the estimate had
+not counted, and because the write bus needs repeaters along the spine; the four streams' descriptor queues add
+about 1,700 synthesized cells each. ``STREAMS`` stays at 4: the macro lands near 100,000 cells between placement
+and the final layout, and two streams more or less would move it by about 5,000 to 7,000 placed cells.
+

@@ -269,14 +269,17 @@ that the top's tree gives at the banks' clock pins (25 ps at the slow corner and
 the constraints' ``BUFx4`` driving cell on the clock port, 190.4 ps at the slow corner against 179.9 ps in flat-04,
 and the banks' port registers sat that much earlier than the hook meant.
 
-The hook first delays each bank's clock pin with ``BUFx2`` cells while that brings the bank's port registers nearer
-to ``clk``'s mean latency at the slow corner; on bank-31 a cell moves a bank by some 40 ps, and none is taken. As a
+The hook first delays each bank's clock pin with ``BUFx2`` cells while that leaves the bank's port registers at or
+before ``clk``'s mean latency at the slow corner; on bank-31 a cell moves a bank by some 40 ps. Until top-18 a cell
+was kept whenever it came nearer the mean, and in top-18 one took ``u_bank1`` from 21.6 ps before the mean to 16.5 ps
+after it, with 72.8 ps of slew at the pin, which the flat run saw as 31.9 ps after the mean (``runs/signoff-06.rst``). As a
 finer step it then tries one buffer of each size from ``BUFx4f`` to ``BUFx24`` on the pin and keeps the one that
 brings the port registers nearest the mean without more slew at the pin than it had, or none where no size comes
 nearer. In top-16 ``u_bank0`` took a ``BUFx12f`` (20.3 to 0.7 ps from the mean at placement) and the other three
 banks, 8 to 10 ps before the mean, none, since the smallest step would have taken them 10 ps or more past it. In
 top-17, whose placement differs after the abstract's change at the pin strip, the tree itself left the four banks'
-port registers 1.5 to 4.5 ps past the mean, and no bank takes a cell.
+port registers 1.5 to 4.5 ps past the mean, and no bank takes a cell. In top-19, ``u_bank0`` took a ``BUFx12f``
+(14.3 ps before the mean to 2.6 ps after it) and ``u_bank1`` a ``BUFx10`` (21.6 ps before to 0.3 ps after).
 
 ``axil_clk`` reaches its pin aligned with ``clk``, and the paths between the two are timed as one synchronous pair
 with the 100 ps of pin skew in their uncertainty. Its tree of 59 registers is far shorter than ``clk``'s, so the hook
@@ -299,30 +302,33 @@ after the grid is built (24 straps).
 Repair on the routed layout
 ---------------------------
 
-The ECO stage (``make eco-top``) repairs the routed database once more, timed as the sign-off times it: extracted
-wires, the constraints read over the built tree, both corners. The cells that the repair adds, moves or resizes are
-placed, the wires of every net at them are taken up, and these nets are routed again. The filler cells go first and
-come back after. The final stage starts from its database. The hold margin is 10 ps, because the sign-off timed the
-input path from ``cmd_data[8]`` to ``u_fill.command_tag[0]`` 2.2 ps worse than this stage's extraction did, and
-missed it by 0.75 ps at the fast corner. A margin of 5 ps was meant at first, but the bank ECO's 10 ps, set earlier
-in the Makefile under the same name, took its place in top-13 and top-14; the top's margin now has a name of its
-own and keeps the 10 ps that those runs used. The setup margin is 25 ps: with the banks' clock pins trimmed, the
+The ECO stage (``make eco-top``) repairs the routed database once more, timed as the sign-off times it: the
+routed wires extracted by OpenROAD with the cuts' resistance (``flow/cut_rc.tcl``), since the router's own
+extraction counts no cut resistance and read the banks' clock pins 10 ps early at the fast corner (top-18), the
+constraints read over the built tree, and both corners. The cells that the repair adds or resizes are placed with
+every other cell locked, the wires of every net at them are taken up, and these nets are routed again (9,098 of
+them in top-18). The filler cells go first and come back after. The hold margin is 10 ps, because the sign-off timed
+the input path from ``cmd_data[8]`` to ``u_fill.command_tag[0]`` 2.2 ps worse than this stage's extraction did, and
+missed it by 0.75 ps at the fast corner (top-12). The setup margin is 25 ps: with the banks' clock pins trimmed, the
 repair after the tree took another course, and in a trial the ECO left the input path from ``cmd_data[5]`` to the
 fill unit's command clock gate at 16.3 ps, against 31.7 ps before.
 
-The top's timing of the bank's view meets hold with the bank's real port delays, which are better than its budgets,
-so it cannot see a port that asks more of the bank than its budget gives (flat-04 found ``u_bank0``'s
-``scan_out[3]`` needing 57.0 ps of hold against 53 ps). After the repair, ``flow/l2f_top/bank_budgets.tcl`` reads the
-minimum port delays from the bank's constraints and counts each of the 5,864 bank ports at both corners as the flat
-run does, from the bank's clock pin arrival plus its port registers' latency: an input's earliest arrival, and for
-an output the earliest arrival that the top's capture allows. A port within 5 ps of its budget gets a ``BUFx2`` on
-the top's side of its pin, again until it is not; the stage fails if eight buffers do not bring it there. The ports
-that it buffered and the closest port at each corner are written to ``5_eco_budgets.txt`` among the stage's reports.
-In top-17 it buffered 18 inputs of ``u_bank2`` and ``u_bank3`` at the fast corner and read the closest port 5.4 ps
-inside its budget there; the flat run on the sign-off's extraction (flat-06) still finds six inputs of ``u_bank2``
-up to 5.1 ps beyond it at that corner, so the stage's count at the fast corner reads some 10 ps optimistic, for a
-cause not yet found (``signoff/pending``). At the slow corner, where flat-04 had found ``scan_out[3]`` beyond its
-budget, every port meets it.
+The top's timing of the bank's view meets hold with the bank's real port delays, which are better than its
+budgets, so it cannot see a port that asks more of the bank than its budget gives. The budget stage (``make
+budgets-top``, ``flow/l2f_top/budgets.tcl``) therefore follows the ECO. It reads the minimum port delays from the
+bank's constraints and counts each of the 5,864 bank ports at both corners as the flat run does: an input's
+earliest arrival at its driver's output, and for an output the earliest arrival that the top's capture allows,
+each from the bank's clock pin arrival plus its port registers' latency (``flow/l2f_top/bank_budgets.tcl``). The
+bank's view gives each input pin one lumped load, where the flat run sees the bank's own wire behind the pin, and
+on ports with long wires inside the bank the top's driver came out up to 11 ps slower against the lump. A flat run
+on the ECO's layout, both corners in functional mode, therefore gives each port a fixed correction, its figure less
+the stage's own count. A port whose corrected count lies within 10 ps of its budget gets a ``BUFx2`` on the top's
+side of its pin, again until it does not; the stage fails if eight buffers do not bring it there. Only the new
+buffers are legalized, and their nets routed. The ports that it buffered and each port's count and correction are
+written to ``build/l2f_top/reports/budgets.txt`` and ``budgets_ports.tsv``. In top-19 it buffered 34 ports, and the
+flat run on the final layout puts every port of the four instances within its budget at both corners, the closest
+request input 10.0 ps and the closest scan input 5.9 ps past its minimum at the fast corner (``runs/top-18.rst``,
+``runs/signoff-07.rst``).
 
 Final layout and views
 ----------------------
@@ -333,33 +339,11 @@ empty cells as the platform allows; the kit has no layout of them. ``flow/l2f_to
 bank's pin shapes that lies only on the pin layer as metal, so that the top's wires, which end inside those pins,
 touch metal. The bank's own GDS already draws all 1,538 of its pins (M4 and M6).
 
-The hand-off views are written into ``build/l2f_top/views/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Source
-   * - layout
-     - ``l2f_top.gds``
-     - the final GDS
-   * - abstract
-     - ``l2f_top.lef``
-     - the final database, obstructions bloated over used layers
-   * - netlist
-     - ``l2f_top.v``
-     - the final netlist, without physical cells
-   * - parasitics
-     - ``l2f_top.spef``
-     - the final extraction (the kit has one set of rules)
-   * - timing, slow and fast
-     - ``l2f_top_slow.lib``, ``l2f_top_fast.lib``
-     - one session for each corner, with only that corner's libraries and the bank's view of it, over the
-       extracted tree, from the functional constraints without their driving cells
-   * - constraints
-     - ``l2f_top.sdc``
-     - ``constraints/l2f_top.sdc``
+The views are written into ``build/l2f_top/views/`` and collected with the bank's by ``make handoff``
+(:doc:`handoff`). The abstract gives each supply pin as the whole of its net's M9 straps, on which the chip's bumps
+land, and leaves M9 out of its obstructions. The SPEF is OpenROAD's extraction of the final DEF with the cuts'
+resistance. Each timing model (slow, fast, typical) is written in a session with only that corner's libraries and
+the bank's view of it, over the extracted tree, from the functional constraints without their driving cells.
 
 A timing view written with both corners loaded would take the slow corner's clock-to-output into the fast one, and a
 driving cell in the constraints would be counted into every arc, so neither is done.

@@ -74,3 +74,7 @@ top-16,l2f_top,sign-off (drc failed: 2 M4.S.2 markers at a bank's pin strip),28.
 flat-05,both,flat timing of top-16 with bank-31,34.1,0,12.8,-,-,-,-,27c80c5
 top-17,l2f_top,ECO,80.6,0,12.2,-,0,8033,51921,dac43bd
 flat-06,both,flat timing of top-17 with bank-31,81.8,0,11.1,-,-,-,-,dac43bd
+top-18,l2f_top,sign-off (own port_clocks_slow failed: u_bank1's port registers 31.9 ps from the mean),26.8,0,13.2,-,0,8189,53313,afdeb4b
+flat-07,both,flat timing of top-18 with bank-31 (every bank port within its budget),23.9,0,13.2,-,-,-,-,afdeb4b
+top-19,l2f_top,sign-off (open on the ir row alone),27.3,0,13.2,-,0,8193,53337,7ed0b79
+flat-08,both,flat timing of top-19 with bank-31 (every bank port within its budget),27.0,0,13.2,-,-,-,-,7ed0b79
