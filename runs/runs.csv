@@ -78,3 +78,4 @@ top-18,l2f_top,sign-off (own port_clocks_slow failed: u_bank1's port registers 3
 flat-07,both,flat timing of top-18 with bank-31 (every bank port within its budget),23.9,0,13.2,-,-,-,-,afdeb4b
 top-19,l2f_top,sign-off (open on the ir row alone),27.3,0,13.2,-,0,8193,53337,7ed0b79
 flat-08,both,flat timing of top-19 with bank-31 (every bank port within its budget),27.0,0,13.2,-,-,-,-,7ed0b79
+release-1.0,both,release run: make signoff from a clean checkout in an empty folder (record passes; bank PASS, top OPEN on ir alone),27.3,0,13.2,-,0,8193,53337,cad5848

@@ -12,56 +12,55 @@ sector-valid bits) in mirrored pairs beside a vertical spine that holds the top 
 The specification is [doc/specification.rst](doc/specification.rst) with the port and register behaviour in
 [doc/interface.rst](doc/interface.rst).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**: the bank passes, and the top is open on one item that is a fault of the sign-off
-command. The RTL is frozen as of commit fbd666c (see below). Both levels reach GDS, and `make signoff` was run as one
-command, started on commit dac43bd (run signoff-05: bank run bank-31, top run top-17): it builds each level to GDS
-and its views, runs the sign-off command on the bank and then on the top, and then the own scripts, whose step
-already included the M4 clearance check of commit a8cbd36.
+This is release 1.0 of Termoli-L2F, at commit cad5848. Its figures come from the release run
+(`runs/release-1.0.rst`): `make signoff` from a clean checkout of that commit in a fresh build folder, which rebuilt
+both levels and reproduced the recorded figures of the closing run signoff-07 (the sign-off command's `record`
+check, which compares every main figure with `runs/signoff.csv`).
 
 | Level | Sign-off verdict | What is open |
 |---|---|---|
-| `l2f_bank` (bank-31) | **SIGNOFF PASS** | nothing |
-| `l2f_top` (top-17 on bank-31) | SIGNOFF OPEN (28 checks pass) | `ir`: 11.65% on VDD against 2.4%, a fault of the check, which draws each bank's current from one column at the bank's centre and runs it along the thin M6 pins (listed with `tool:`; run again alone after the sign-off guide's correction, with the same figures). The own analysis `make ir-top`, with the current spread along the pins, reads 1.55% on VDD and 2.07% on VSS and stands in for it |
+| `l2f_bank` (bank-31) | **SIGNOFF PASS**, with its locked outline goal | nothing |
+| `l2f_top` (top-19 on bank-31) | SIGNOFF OPEN (28 checks pass) | `ir` only, a fault of the sign-off command (`tool:` row in `signoff/pending`): it draws each bank's current at one column of the bank's pins and reads 11.65% on VDD against 2.4%. The own analysis `make ir-top`, with each bank's current spread along its pins, stands in for it and reads 1.55% on VDD and 2.07% on VSS |
 
-The own scripts passed in the same command: scan shift through all 8 bank and 48 top chains, the four-state reset
-check, flat timing over both levels at both corners in both modes (run flat-06: setup +81.8 ps, hold +11.1 ps), the
-top's static drop with the banks' current spread over their pins, every target that the sign-off command does not
-measure, and the top's M4 clearance to the banks' own wires at their pin edges over the whole die.
-`runs/signoff-05.rst` holds the report lines; `runs/signoff.csv` holds the recorded figures and is written by the
-sign-off command's `--record` in `make signoff`.
+The partition is signed off; the macro is not, while its `ir` item stays open on the command's fault. Every own
+script passed in the same run: scan shift through all 8 bank and 48 top chains, the four-state reset check, flat
+timing over both levels at both corners in both modes with every port of the four bank instances within its
+budget, the top's static drop with the banks' current spread over their pins, every target that the sign-off
+command does not measure, and the top's M4 clearance to the banks' wires at their pin edges.
 
-The run before it (signoff-04, commit 27c80c5, top-16) failed the top's `drc` on one via patch 36 nm from a bank
-wire that the bank's abstract did not show; the abstract now shows the bank's wires at its pin edge
-(`runs/signoff-04.rst`).
+Known weaknesses, each written down where it stands:
 
-The partition was rebudgeted once from the flat run (`doc/budgets.rst`) and closes against the new budget, and the
-assembly closes flat at both corners. Every miss stands in `signoff/pending` with its figure and cause: the top's
-`ir` item, open while the sign-off command draws a hardened block's current at one column, and six inputs of
-`u_bank2` that arrive up to 5.1 ps before their 20 ps budget at the fast corner in the flat run (which still closes
-with 33.1 ps of hold slack across that bank's ports); at the slow corner every port meets its budget. The one
-rebudget that the specification allows is spent.
+- The design-rule deck runs on the windows that the sign-off draws (280 of 1,400 at the top, 52 of 260 in the
+  bank). The one fault that the samples once missed, at the banks' pin edges, is covered by `make strip-clearance`
+  over the whole die; elsewhere the unsampled windows are not checked.
+- The top's budget stage needs a flat run on its own layout to correct its count: the bank's timing views give
+  each input pin one lumped load, and without the correction the count read up to 15 ps above the flat run at the
+  fast corner (`runs/top-18.rst`).
+- A build under another folder once took another course after synthesis (until commit ce2d85c). Four builds in
+  four folders did not repeat that (`runs/repeat-01.rst`), and its cause was not found. GDS files and the
+  extracted SPEF carry their write time, so they differ between builds in those bytes alone.
+- Bank mutant 9 (an inverted line index bit) survives: it is not visible at the bank's ports
+  (`doc/verification.rst`).
 
-RTL freeze: the RTL under `rtl/` is frozen as of commit fbd666c. A later change needs a reason from a report, a
-review or a failing test. The partition's outline at its 53% starting utilization is die 127.818 x 190.350 um
-(24,330.2 um²) with a core of 125.658 x 188.190 um, from run bank-07 and unchanged to bank-31.
+The RTL is frozen as of commit fbd666c; a later change needs a reason from a report, a review or a failing test.
+The partition's outline, die 127.818 x 190.350 um (24,330.2 um²) with a core of 125.658 x 188.190 um, is a locked
+goal of its sign-off.
 
 ## Targets and results
 
-Figures from the whole run signoff-05 (bank-31 and top-17, started on commit dac43bd), unless a row names another
-source.
-Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a macro,
-power, static drop) are estimates.
+Figures from the release run, unless a row names another source. Figures that rest on the SRAM macros' abstract or
+their typical-only timing model (every path through a macro, power, static drop) are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz | met: setup +52.0 ps (bank, SS), +78.1 ps (top, SS) | sign-off `slack` |
+| Core clock | 1.0 GHz | met: setup +52.0 ps (bank, SS), +27.3 ps (top, SS) | sign-off `slack` |
 | Register clock | 500 MHz, synchronous | met; 100 ps pin skew added on crossing paths | sign-off `slack` (top) |
-| Hold at SS and FF | 8 ps uncertainty | met: +13.8 ps (bank, FF), +11.1 ps (top, FF) | sign-off `slack` |
-| Flat timing, both levels | closes at both corners | met: setup +81.8 ps SS, hold +11.1 ps FF, both modes | flat-06 |
-| Port registers' clock, both levels | within 30 ps of the mean | 18.0 ps (SS), 17.8 ps (FF) | `make targets` on flat-06 |
-| Partition budgets | one rebudget from the flat run, closed again | rebudgeted from flat-02 and closed (bank-31 passes, flat-06 closes); every port within its budget at SS; at FF six `u_bank2` inputs arrive up to 5.1 ps before their 20 ps (listed in `signoff/pending`) | `doc/budgets.rst`, `runs/flat-06.rst` |
+| Hold at SS and FF | 8 ps uncertainty | met: +13.8 ps (bank, FF), +13.2 ps (top, FF) | sign-off `slack` |
+| Flat timing, both levels | closes at both corners | met: setup +27.0 ps SS, hold +13.2 ps FF, both modes | flat run (`make flat`) |
+| Port registers' clock, both levels | within 30 ps of the mean | 17.3 ps (SS), 14.9 ps (FF) | `make targets` on the flat run |
+| Partition budgets | one rebudget from the flat run, closed again in all four placements | rebudgeted from flat-02; every port of the four instances within its budget at SS and FF (closest: write data 579.1 ps against 670 at SS, scan inputs 25.9 ps against 20 at FF) | `make flat`, `doc/budgets.rst` |
 | Read latency | at most 7 cycles | 6 | bench, `bench_read_latency_cycles` |
 | Contiguous fill | 1 line per cycle | 1,000 lines per 1,000 cycles | bench, `bench_fill_lines_per_kcycle` |
 | Partition outline | about 1.4 to 1, 53% start | 1.50 to 1 (the band between the macro rows needs 20 um), 53.0% start, 55.5% routed | `make targets` |
@@ -69,16 +68,33 @@ power, static drop) are estimates.
 | Partition layers | M1 to M6, every third M6 track free | met: 0 of 992 reserved tracks used | `make targets` |
 | Top layers | to M7 | met | sign-off `routing` (top) |
 | Static drop, partition | 0.6% | 0.47% (VDD), 0.44% (VSS) | sign-off `ir` (bank) |
-| Static drop, top | 2.4% | 2.07% on VSS, 1.55% on VDD with each bank's current spread along its pins (own analysis); the sign-off's check reads 11.65% with the current drawn at one column (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
+| Static drop, top | 2.4% | 2.07% on VSS, 1.55% on VDD with each bank's current spread along its pins (own analysis); the sign-off's check reads 11.65% with each bank's current drawn at one column (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
 | Static drop, both levels | 3% per rail | 2.55% | `make targets` |
 | SLVT share | at most 25% | 0.2% (bank), 0.2% (top) | `make targets` |
-| Cells | about 100,000 placed | 106,833: 51,921 top and 4 x 13,728 bank (`STREAMS` = 4) | sign-off `placement` |
-| Power | 3.5 mW a macro at full rate | 238.7 mW at TT: 55.45 mW a bank, 50.8 mW of it in its eight SRAM macros with the 3.5 mW a macro added | sign-off `power` |
+| Cells | about 100,000 placed | 86,670 placed, 108,249 in the final layout: 53,337 top and 4 x 13,728 bank (`STREAMS` = 4; `doc/specification.rst`, Size) | final DEFs |
+| Power | 3.5 mW a macro at full rate | 239.0 mW at TT: 55.45 mW a bank, 50.8 mW of it in its eight SRAM macros with the 3.5 mW a macro added | sign-off `power` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | sign-off `mutants`, `doc/verification.rst` |
 | DRC, LVS | no class beyond a stock block's | pass at both levels, on the windows that the sign-off draws (52 of 260 in the bank, 280 of 1,400 at the top); the top's M4 clearance to the banks' wires at their pin edges checked over the whole die | sign-off `drc`, `lvs`, `make strip-clearance` |
 | Router markers | none | 0 at both levels | sign-off `routing` |
 | Scan | every chain shifts | 8 bank and 48 top chains | `make scan-sim` |
+| Partition outline, locked | die at most 24,330.2 um² | 24,330.2 um² | sign-off `goals` (bank) |
+
+## Hand-off
+
+`make handoff` (also part of `make signoff`) builds the views below into `build/handoff/`, each folder with a
+`SHA256SUMS` list; [doc/handoff.rst](doc/handoff.rst) says what each holds and which target makes it, and
+[doc/integration.rst](doc/integration.rst) is the chip team's reference (outline, pins, orientation, clocks and
+insertion delay, resets, port budgets, scan, power, and what stays open).
+
+| Folder | Views |
+|---|---|
+| `build/handoff/l2f_top/` | the hard macro: `l2f_top.gds` with the banks merged, abstract `l2f_top.lef` with the M9 supply straps as pins, `l2f_top_ss.lib`, `l2f_top_ff.lib`, `l2f_top_tt.lib` (one session a corner, no driving cell), `l2f_top.v`, `l2f_top.spef`, `l2f_top.sdc` and `l2f_top_shift.sdc` |
+| `build/handoff/l2f_bank/` | the partition: `l2f_bank.gds`, abstract `l2f_bank.lef` with the reserved M6 tracks free, Liberty at SS, FF and TT, `l2f_bank.v`, `l2f_bank.spef`, and its constraints with the final budget, `l2f_bank.sdc` and `l2f_bank_shift.sdc` |
+
+The partition's hand-off items are its abstract, its constraints as closed (`constraints/l2f_bank.sdc`), and
+[doc/budgets.rst](doc/budgets.rst) with the budget table before and after the rebudget and the final table against
+the flat run.
 
 ## Building and testing
 
@@ -94,14 +110,16 @@ the floorplan check and the M4 clearance check on its stand-in cases. Other targ
 |---|---|
 | `make synth-bank place-bank cts-bank route-bank eco-bank final-bank views-bank` | the partition, stage by stage, each stage saved and redone only when its inputs' content changes |
 | `make synth-top place-top cts-top route-top eco-top final-top views-top` | the top level with the partition's views and GDS |
-| `make signoff` | every level to GDS, then the sign-off command on the bank and on the top, then the own scripts |
+| `make signoff` | every level to GDS and the hand-off folder, then the sign-off command on the bank and on the top, comparing their figures with `runs/signoff.csv`, then the own scripts |
+| `make signoff-record` | the same, renewing `runs/signoff.csv`; run only after a change that moves the figures, and committed with its reason |
+| `make handoff` | the hand-off views under `build/handoff/` |
 | `make scan-sim xcheck flat ir-top targets strip-clearance` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
 | `make model` | the Murphi models of the fence protocol and the bank pipeline (outside CI; needs rumur) |
 
-`build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and a
-level built again in the same folder repeats exactly. A top built under another build folder took another course
-after synthesis in a trial (other buffers from the ECO, other slack), so the figures above hold for builds in
-`build/`. The tools the project needs are the sign-off command `signoff`,
+`build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and
+builds repeat exactly from any checkout and build folder: four builds in two checkouts and four folders gave the
+same netlists, DEFs, views and SPEF at every stage (`runs/repeat-01.rst`), and the release run rebuilt both levels
+from an empty folder to the recorded figures. The tools the project needs are the sign-off command `signoff`,
 the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, ngspice, KLayout and Python 3 with numpy, and
 the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs.
