@@ -41,7 +41,7 @@ The macro
 
 The kit has one set of extraction rules, and the sign-off's extractions at the slow, fast and typical corners are
 the same file, so one SPEF serves every corner. The constraints take their port budgets from the mean clock
-arrival at the port registers through the sign-off's helper procedures (``/opt/signoff/sdc.tcl``), which a timer
+arrival at the port registers through procedures of the sign-off command (``/opt/signoff/sdc.tcl``), which a timer
 outside this machine must be given.
 
 The partition

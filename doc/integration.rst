@@ -162,5 +162,5 @@ What stays open
   is checked over the whole die by ``make strip-clearance``.
 - The SRAM macros have an abstract layout and a typical-only timing model, derated by 10% at the slow and fast
   corners, so every path through them, the power and the static drop are estimates.
-- The constraints source the sign-off's helper procedures for the mean clock arrival (:doc:`handoff`).
+- The constraints source procedures of the sign-off command for the mean clock arrival (:doc:`handoff`).
 - Only orientation N is signed off.
