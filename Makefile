@@ -5,6 +5,11 @@ SHELL := bash
 
 BUILD := build
 THREADS := 4
+
+# speed grade: empty for the 1,000 MHz part, 1100 for the 1,100 MHz part, which has its own constraints, sign-off
+# configurations, build folders and layout settings (flow/*/config_1100.mk, with its own scripts in flow/*_1100)
+GRADE ?=
+G := $(if $(GRADE),_$(GRADE))
 SIGNOFF_HOME := /opt/signoff
 
 include tools/tools.mk
@@ -45,13 +50,15 @@ endef
 FORCE:
 
 # ---- l2f_bank
-BANK := $(BUILD)/l2f_bank
+BANK := $(BUILD)/l2f_bank$(G)
 BANK_RTL := rtl/l2f_bank.v rtl/l2f_sram.v rtl/l2f_clock_gate.v
-BANK_SDC := constraints/l2f_bank.sdc
-BANK_CONFIG := flow/l2f_bank/config.mk
+BANK_SDC := constraints/l2f_bank$(G).sdc
+BANK_SHIFT_SDC := constraints/l2f_bank_shift.sdc
+BANK_CONFIG := flow/l2f_bank/config$(G).mk
 BANK_CTS_SCRIPTS := flow/l2f_bank/pre_cts.tcl flow/l2f_bank/post_cts.tcl
 BANK_ECO_SCRIPT := flow/l2f_bank/eco.tcl
-BANK_SCRIPTS := $(filter-out $(BANK_CTS_SCRIPTS) $(BANK_ECO_SCRIPT),$(wildcard flow/l2f_bank/*.tcl))
+BANK_SCRIPTS := $(filter-out $(BANK_CTS_SCRIPTS) $(BANK_ECO_SCRIPT),$(wildcard flow/l2f_bank/*.tcl)) \
+  $(if $(G),$(wildcard flow/l2f_bank$(G)/*.tcl))
 BANK_NETLIST := $(BANK)/synth/l2f_bank.v
 BANK_ORFS := $(BANK)/orfs
 BANK_RESULTS := $(BANK_ORFS)/results/asap7/l2f_bank/base

@@ -1,14 +1,14 @@
 # flat timing of both levels, and the targets that the sign-off does not measure
-FLAT := $(BUILD)/flat
-TARGETS := $(BUILD)/targets
+FLAT := $(BUILD)/flat$(G)
+TARGETS := $(BUILD)/targets$(G)
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 
 # Each level is read from its sign-off run where one has exported the layout and extracted it (corners SS and FF),
 # else from the flow's final netlist with parasitics extracted here from the final DEF. The kit has one set of
 # extraction rules, so that SPEF serves both corners.
-SIGNOFF_BANK_OUT ?= $(BUILD)/signoff/l2f_bank
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/l2f_top
+SIGNOFF_BANK_OUT ?= $(BUILD)/signoff/l2f_bank$(G)
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/l2f_top$(G)
 signed_off = $(and $(wildcard $(1)/layout/final.v),$(wildcard $(1)/parasitics/SS.spef), \
   $(wildcard $(1)/parasitics/FF.spef))
 
@@ -25,9 +25,9 @@ FLAT_TOP_SPEF_fast := $(if $(FLAT_TOP_SIGNED),$(SIGNOFF_TOP_OUT)/parasitics/FF.s
 FLAT_LIBS_slow := $(SLOW_LIBS)
 FLAT_LIBS_fast := $(FAST_LIBS)
 FLAT_BANK_SDC_func := $(BANK_SDC)
-FLAT_BANK_SDC_shift := constraints/l2f_bank_shift.sdc
+FLAT_BANK_SDC_shift := $(BANK_SHIFT_SDC)
 FLAT_TOP_SDC_func := $(TOP_SDC)
-FLAT_TOP_SDC_shift := constraints/l2f_top_shift.sdc
+FLAT_TOP_SDC_shift := $(TOP_SHIFT_SDC)
 
 # parasitics of a final DEF: $(call extract_level,DEF,MACRO_LEFS,SPEF)
 define extract_level
@@ -101,7 +101,7 @@ flat-fails: $(FLAT_TOP_NETLIST) $(FLAT_BANK_SPEF_slow) $(FLAT_TOP_SPEF_slow)
 	if $(call flat_session,slow,func,$(FLAT)/bad/missing_bank,$(FLAT)/bad/missing_bank/l2f_top.v); then \
 	  echo "flat-fails: the flat run passed a top without u_bank3"; exit 1; fi
 	grep 'Error' $(FLAT)/bad/missing_bank/session.log
-	sed 's/-name clk -period 1000 /-name clk -period 400 /' $(FLAT_TOP_SDC_func) > $(FLAT)/bad/fast_clock/l2f_top.sdc
+	sed -E 's/-name clk -period [0-9.]+ /-name clk -period 400 /' $(FLAT_TOP_SDC_func) > $(FLAT)/bad/fast_clock/l2f_top.sdc
 	grep -q 'period 400 ' $(FLAT)/bad/fast_clock/l2f_top.sdc
 	$(call flat_session,slow,func,$(FLAT)/bad/fast_clock,$(FLAT_TOP_NETLIST),$(FLAT)/bad/fast_clock/l2f_top.sdc)
 	if ! $(call flat_failing,$(FLAT)/bad/fast_clock/summary.txt); then \
@@ -122,7 +122,7 @@ TARGETS_TOP_DEF ?= $(TOP)/6_final.def
 check_targets = TARGETS_LEVEL=$(1) DEF_FILE=$(2) MACRO_LEFS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST=$(BANK_NETLIST) CONFIG=$(BANK_CONFIG) FLAT_DIR=$(4) \
   SIGNOFF_BANK_REPORT=$(or $(5),$(SIGNOFF_BANK_REPORT)) SIGNOFF_TOP_REPORT=$(or $(6),$(SIGNOFF_TOP_REPORT)) \
-  IR_TOP_OWN_REPORT=$(or $(7),$(BUILD)/irtop/ir_top.txt) \
+  IR_TOP_OWN_REPORT=$(or $(7),$(IR_TOP)/ir_top.txt) \
   $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_targets.tcl
 
 # The flat run is brought up to date first. Where it can't be, its figures are not measured.

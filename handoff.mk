@@ -1,8 +1,8 @@
 # hand-off views of the hard macro and of its partition, collected from the final databases under one folder, with a
 # checksum list in each
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP := $(HANDOFF)/l2f_top
-HANDOFF_BANK := $(HANDOFF)/l2f_bank
+HANDOFF_TOP := $(HANDOFF)/l2f_top$(G)
+HANDOFF_BANK := $(HANDOFF)/l2f_bank$(G)
 
 # the Liberty corners by the names of the kit's libraries
 corner_slow := ss
@@ -14,8 +14,12 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,l2f_top.gds l2f_top.lef l2f_top
 HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/,l2f_bank.gds l2f_bank.lef l2f_bank.v l2f_bank.spef l2f_bank.sdc \
   l2f_bank_shift.sdc l2f_bank_ss.lib l2f_bank_ff.lib l2f_bank_tt.lib)
 
-.PHONY: handoff
-handoff: $(HANDOFF_TOP)/SHA256SUMS $(HANDOFF_BANK)/SHA256SUMS
+# make handoff collects both parts; handoff-part only the part that GRADE names, as make signoff builds it
+.PHONY: handoff handoff-part
+handoff: handoff-part
+	$(if $(G),,$(MAKE) --no-print-directory handoff-part GRADE=1100)
+
+handoff-part: $(HANDOFF_TOP)/SHA256SUMS $(HANDOFF_BANK)/SHA256SUMS
 	cat $^
 
 # a view is copied where its source changed; each file must hold something
@@ -33,7 +37,7 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.lef,$(TOP_VIEWS)/l2f_top.lef))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.v,$(TOP)/6_final.v))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.spef,$(TOP)/6_final_vias.spef))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.sdc,$(TOP_SDC)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top_shift.sdc,constraints/l2f_top_shift.sdc))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top_shift.sdc,$(TOP_SHIFT_SDC)))
 # the timing models are written beside the abstract, one session a corner
 $(HANDOFF_TOP)/l2f_top_%.lib: $(TOP_VIEWS)/l2f_top.lef
 	@mkdir -p $(@D)
@@ -50,7 +54,7 @@ $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.lef,$(BANK_VIEWS)/l2f_bank.l
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.v,$(BANK)/6_final.v))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.spef,$(BANK)/6_final_vias.spef))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.sdc,$(BANK_SDC)))
-$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank_shift.sdc,constraints/l2f_bank_shift.sdc))
+$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank_shift.sdc,$(BANK_SHIFT_SDC)))
 $(foreach corner,slow fast typical,$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank_$(corner_$(corner)).lib,\
   $(BANK_VIEWS)/l2f_bank_$(corner).lib)))
 

@@ -1,7 +1,7 @@
 # sign-off of every level from a clean checkout: each level is built to GDS and its views, the sign-off command
 # judges the bank and then the top, and the own scripts run last. A level that fails does not stop the next one,
 # so that one run gives a verdict at every level; the target fails at the end if any step failed.
-SIGNOFF_LOG := $(BUILD)/signoff-run
+SIGNOFF_LOG := $(BUILD)/signoff-run$(G)
 # A run compares its figures with runs/signoff.csv (the record check). After a change that moves them,
 # make signoff-record runs the same steps and renews the file, which is then committed with the reason.
 SIGNOFF_FLAGS ?=
@@ -17,16 +17,23 @@ signoff: signoff-build
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
+# the 1,100 MHz grade, in build folders of its own
+.PHONY: signoff-1100 signoff-1100-record
+signoff-1100:
+	$(MAKE) --no-print-directory signoff GRADE=1100
+signoff-1100-record:
+	$(MAKE) --no-print-directory signoff GRADE=1100 SIGNOFF_FLAGS=--record
+
 # Each step's status is written whatever the step returns, since the recipe's shell stops at the first failing
 # command; the target fails if a step failed or if a status line is missing.
 # $(call signoff_steps,SIGNOFF_COMMAND,OWN_TARGET)
 define signoff_steps
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/status.txt
-	status=0; $(1) run signoff/l2f_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_bank.log 2>&1 || \
-	  status=$$?; echo "l2f_bank $$status $$(tail -1 $(SIGNOFF_LOG)/l2f_bank.log)" >> $(SIGNOFF_LOG)/status.txt
-	status=0; $(1) run signoff/l2f_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_top.log 2>&1 || \
-	  status=$$?; echo "l2f_top $$status $$(tail -1 $(SIGNOFF_LOG)/l2f_top.log)" >> $(SIGNOFF_LOG)/status.txt
+	status=0; $(1) run signoff/l2f_bank$(G).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_bank$(G).log 2>&1 || \
+	  status=$$?; echo "l2f_bank$(G) $$status $$(tail -1 $(SIGNOFF_LOG)/l2f_bank$(G).log)" >> $(SIGNOFF_LOG)/status.txt
+	status=0; $(1) run signoff/l2f_top$(G).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/l2f_top$(G).log 2>&1 || \
+	  status=$$?; echo "l2f_top$(G) $$status $$(tail -1 $(SIGNOFF_LOG)/l2f_top$(G).log)" >> $(SIGNOFF_LOG)/status.txt
 	status=0; $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOG)/own.log 2>&1 || status=$$?; \
 	  echo "own-scripts $$status see $(SIGNOFF_LOG)/own.log" >> $(SIGNOFF_LOG)/status.txt
 	@cat $(SIGNOFF_LOG)/status.txt
@@ -47,7 +54,7 @@ signoff-status-run:
 	$(call signoff_steps,echo SIGNOFF stand-in,signoff-own-bad)
 
 # every level to GDS, its views and the hand-off folder
-signoff-build: final-bank views-bank final-top views-top handoff
+signoff-build: final-bank views-bank final-top views-top handoff-part
 
 # the project's own checks: scan shift through every chain, four-state reset check, flat timing, the top's static
 # drop with the banks' current spread over their pins, targets, and the top's M4 clearance to the banks' strip wires

@@ -1,14 +1,15 @@
-TOP := $(BUILD)/l2f_top
+TOP := $(BUILD)/l2f_top$(G)
 TOP_RTL := $(filter-out rtl/l2f_bank.v rtl/l2f_sram.v,$(sort $(wildcard rtl/*.v)))
-TOP_SDC := constraints/l2f_top.sdc
-TOP_CONFIG := flow/l2f_top/config.mk
+TOP_SDC := constraints/l2f_top$(G).sdc
+TOP_SHIFT_SDC := constraints/l2f_top_shift.sdc
+TOP_CONFIG := flow/l2f_top/config$(G).mk
 TOP_LATE_SCRIPTS := $(addprefix flow/l2f_top/,bank_chains.tcl bank_clock.tcl bumps.tcl image.tcl report_stage.tcl \
   pre_cts.tcl post_cts.tcl eco.tcl bank_budgets.tcl final_rc.tcl views.tcl abstract.tcl)
-TOP_SCRIPTS := $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/l2f_top/*.tcl))
+TOP_SCRIPTS := $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/l2f_top/*.tcl)) $(if $(G),$(wildcard flow/l2f_top$(G)/*.tcl))
 TOP_NETLIST := $(TOP)/synth/l2f_top.v
 TOP_ORFS := $(TOP)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/l2f_top/base
-TOP_IMAGE := doc/images/l2f_top_placed.png
+TOP_IMAGE := doc/images/l2f_top$(G)_placed.png
 
 # the bank as the top sees it: its abstract and its timing views, from its placed database; the layout flow reads
 # the slow view
@@ -112,8 +113,8 @@ $(TOP_IMAGE): $(TOP)/3_place.def flow/l2f_top/image.tcl
 	convert $(TOP)/l2f_top_placed_full.png -filter Box -resize 900x -colors 128 $@
 
 # sign-off's constraint and tap checks on the placed DEF, in their own folder
-$(TOP)/early.txt: $(TOP)/3_place.def signoff/l2f_top.toml $(TOP_SDC) constraints/l2f_top_shift.sdc
-	signoff run signoff/l2f_top.toml -D bank_views=$(TOP_BANK_VIEWS) -j $(THREADS) --out $(TOP)/signoff_early \
+$(TOP)/early.txt: $(TOP)/3_place.def signoff/l2f_top$(G).toml $(TOP_SDC) $(TOP_SHIFT_SDC)
+	signoff run signoff/l2f_top$(G).toml -D bank_views=$(TOP_BANK_VIEWS) -j $(THREADS) --out $(TOP)/signoff_early \
 	  --early $< 2>&1 | tee $@
 
 # bump feed points for the [power] table of signoff/l2f_top.toml, from the floorplan's M9 straps
@@ -296,7 +297,7 @@ $(TOP)/6_final.gds: $(TOP)/final.key
 	cat $(TOP)/gds_pins.log
 
 # the committed picture of the routed top, drawn from the final DEF as the placed one is
-TOP_ROUTED_IMAGE := doc/images/l2f_top_routed.png
+TOP_ROUTED_IMAGE := doc/images/l2f_top$(G)_routed.png
 .PHONY: image-routed-top
 image-routed-top: $(TOP_ROUTED_IMAGE)
 
