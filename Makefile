@@ -55,6 +55,9 @@ BANK_RTL := rtl/l2f_bank.v rtl/l2f_sram.v rtl/l2f_clock_gate.v
 BANK_SDC := constraints/l2f_bank$(G).sdc
 BANK_SHIFT_SDC := constraints/l2f_bank_shift.sdc
 BANK_CONFIG := flow/l2f_bank/config$(G).mk
+# the settings file that holds the outline and layers, which the grade's includes
+BANK_FLOORPLAN_CONFIG := flow/l2f_bank/config.mk
+BANK_SETTINGS := $(BANK_CONFIG) $(if $(G),$(BANK_FLOORPLAN_CONFIG))
 BANK_CTS_SCRIPTS := flow/l2f_bank/pre_cts.tcl flow/l2f_bank/post_cts.tcl
 BANK_ECO_SCRIPT := flow/l2f_bank/eco.tcl
 BANK_SCRIPTS := $(filter-out $(BANK_CTS_SCRIPTS) $(BANK_ECO_SCRIPT),$(wildcard flow/l2f_bank/*.tcl)) \
@@ -90,7 +93,7 @@ $(BANK_NETLIST): $(BANK)/synth.key
 
 # floorplan: netlist into the flow, floorplan, macros, taps, power grid; scan flops swapped in after the floorplan
 $(BANK)/floorplan.key: $(BANK_NETLIST) FORCE
-	$(call stamp,$@,$(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) $(BANK_SCRIPTS) tools/tools.mk)
+	$(call stamp,$@,$(BANK_NETLIST) $(BANK_SDC) $(BANK_SETTINGS) $(BANK_SCRIPTS) tools/tools.mk)
 
 $(BANK)/2_floorplan.def: $(BANK)/floorplan.key
 	rm -rf $(BANK_ORFS)
@@ -100,7 +103,7 @@ $(BANK)/2_floorplan.def: $(BANK)/floorplan.key
 
 # placement: global placement, scan stitching by location, repair, detailed placement
 $(BANK)/place.key: $(BANK)/2_floorplan.def FORCE
-	$(call stamp,$@,$(BANK)/floorplan.key $(BANK_CONFIG) $(BANK_SCRIPTS) tools/tools.mk)
+	$(call stamp,$@,$(BANK)/floorplan.key $(BANK_SETTINGS) $(BANK_SCRIPTS) tools/tools.mk)
 
 $(BANK)/3_place.def: $(BANK)/place.key
 	$(BANK_FLOW_ENV) $(call run_pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_NETLIST),do-place)
@@ -259,7 +262,7 @@ $(BANK)/l2f_bank_routed.png: $(BANK)/6_final.gds scripts/layout_image.tcl
 	HIDDEN_LAYERS="M1 M2 M3 M4" WIDTH=360 $(call run_open_image,scripts/layout_image.tcl)
 	test $$(stat -c %s $@) -lt 300000
 
-CHECK_BANK = DEF_FILE=$(1) NETLIST=$(BANK_NETLIST) CONFIG=$(BANK_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
+CHECK_BANK = DEF_FILE=$(1) NETLIST=$(BANK_NETLIST) CONFIG=$(BANK_FLOORPLAN_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
   MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 $(BANK)/reports/check_floorplan.txt: $(BANK)/3_place.def $(BANK_NETLIST) $(BANK_CONFIG) scripts/check_floorplan.tcl
@@ -292,3 +295,4 @@ include signoff_own.mk
 include flat.mk
 include signoff.mk
 include handoff.mk
+include handoff_sdc.mk

@@ -66,9 +66,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/l2f_bank/config.mk",
+    "config": "flow/l2f_bank/config_1100.mk",
     "sdc": [
-      "constraints/l2f_bank.sdc"
+      "constraints/l2f_bank_1100.sdc"
     ]
   },
   "goal": {

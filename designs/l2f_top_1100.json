@@ -78,9 +78,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/l2f_top/config.mk",
+    "config": "flow/l2f_top/config_1100.mk",
     "sdc": [
-      "constraints/l2f_top.sdc"
+      "constraints/l2f_top_1100.sdc"
     ]
   },
   "goal": {

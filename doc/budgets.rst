@@ -327,3 +327,78 @@ Every port of the four instances meets its budget at both corners. The closest a
 corner's maximum (579.1 ps against 670 ps; ``req_data[446]`` goes to both near banks) and the scan inputs at the
 fast corner's minimum (25.9 ps against 20 ps). The flat run closes at both corners in both modes: setup +27.0 ps
 at the slow corner and hold +13.2 ps at the fast one, both inside the top.
+
+The 1,100 MHz grade
+-------------------
+
+The grade's partition has a constraint set of its own (``constraints/l2f_bank_1100.sdc``) for a 909 ps clock,
+which must hold in the same four placements. Its first budgets were the 1,000 MHz part's in picoseconds, since the
+top's share of a path is wire and buffers along the spine and does not scale with the period. The grade's first
+flat run, ``flat-1100-01`` (``make flat GRADE=1100`` on bank-1100-01 and top-1100-01, ``runs/grade-1100-01.rst``),
+gave the arrivals below. The partition missed only its input clock gate's enable (−12.3 ps), which is clocked at
+the root of the tree and takes ``req_valid``. The one rebudget gave the request's control fields and the
+acknowledgements 500 ps, each group more than 200 ps above its worst arrival, and left every other budget as it
+was. Both levels were then built again and closed; ``flat-1100-02`` is the flat run on that layout (bank-1100-02
+and top-1100-02, commit 1d0a900).
+
+Each figure is the worst over the four instances in functional mode, counted from the mean clock arrival at that
+instance's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget max, min (ps)
+     - flat-1100-01: max SS, min SS, min FF (ps)
+     - Rebudget max, min (ps)
+     - flat-1100-02: max SS, min SS, min FF (ps)
+   * - ``req_`` control fields (valid, operation, line, sector, tag, stream, fill) in
+     - 600, 20
+     - 263.3 (``u_bank2/req_tag[7]``), 80.3, 30.4
+     - 500, 20
+     - 280.0 (``u_bank3/req_tag[7]``), 72.2, 32.3
+   * - ``req_mask`` in
+     - 600, 20
+     - 536.9 (``u_bank0/req_mask[102]``), 92.9, 37.5
+     - 600, 20
+     - 567.2 (``u_bank0/req_mask[100]``), 94.9, 43.1
+   * - ``req_data`` in
+     - 670, 20
+     - 598.9 (``u_bank1/req_data[3]``), 83.2, 31.7
+     - 670, 20
+     - 567.4 (``u_bank1/req_data[280]``), 78.2, 33.0
+   * - ``rsp_data``, ``rsp_sector_valid`` out
+     - 600, −10
+     - 449.3 (``u_bank0/rsp_data[234]``), 15.9, 7.7
+     - 600, −10
+     - 420.6 (``u_bank0/rsp_data[235]``), 20.8, 9.2
+   * - ``rsp_valid``, ``rsp_tag`` out
+     - 625, −10
+     - 576.6 (``u_bank1/rsp_valid``), 44.1, 25.2
+     - 625, −10
+     - 562.3 (``u_bank0/rsp_valid``), 49.1, 28.0
+   * - ``ack_valid`` out
+     - 600, −10
+     - 244.3 (``u_bank3/ack_valid``), 21.2, 22.8
+     - 500, −10
+     - 298.5 (``u_bank3/ack_valid``), 39.8, 19.1
+   * - ``ack_stream`` out
+     - 600, −47
+     - 227.2 (``u_bank3/ack_stream[0]``), −23.4, −4.9
+     - 500, −47
+     - 312.7 (``u_bank3/ack_stream[1]``), −21.2, −16.7
+   * - ``rst_n``, ``scan_in`` in
+     - 500, 20
+     - 367.4 (``u_bank1/rst_n``), 94.1, 35.5
+     - 500, 20
+     - 356.4 (``u_bank1/rst_n``), 86.7, 30.1
+   * - ``scan_out`` out
+     - 500, −53
+     - 128.6 (``u_bank3/scan_out[0]``), −38.3, −17.6
+     - 500, −53
+     - 126.9 (``u_bank2/scan_out[4]``), −28.8, −18.7
+
+In flat-1100-02 every port of the four instances meets its budget at both corners, and the flat run closes at
+setup +20.4 ps at the slow corner and hold +13.8 ps at the fast one, both inside the top. The closest budgets are
+the response valid output at the slow corner's maximum (562.3 ps against 625 ps) and the byte mask (567.2 ps
+against 600 ps). The partition's own setup rose from −12.3 ps to +38.0 ps with the rebudget.

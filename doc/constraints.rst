@@ -124,3 +124,14 @@ Exceptions
 
 The bank has no false path, multicycle path or clock group. Its only exceptions are the case analysis of the
 two modes, each with its reason in the file above it, and the macros' larger derate.
+
+The 1,100 MHz grade
+-------------------
+
+The grade's partition has its own functional constraints, ``constraints/l2f_bank_1100.sdc``, and the top
+``constraints/l2f_top_1100.sdc``. They differ from the 1,000 MHz part's in the clock periods alone (``clk`` 909 ps,
+``axil_clk`` 1,818 ps at the top) and, in the partition, in the budgets of the one rebudget of the grade: 500 ps on
+the request's control fields and on the acknowledgement outputs (:doc:`budgets`, The 1,100 MHz grade). Scan shift
+runs at 10 ns in both parts, so the shift constraints are shared. ``make ... GRADE=1100`` builds the grade from these
+files in build folders of its own (``build/l2f_bank_1100``, ``build/l2f_top_1100``), with the layout settings of
+``flow/l2f_bank/config_1100.mk`` and ``flow/l2f_top/config_1100.mk``.

@@ -13,6 +13,20 @@ l2f_bank,setup_slack_ns,0.052011
 l2f_bank,synth_cells,9028
 l2f_bank,timed_endpoints,12722
 l2f_bank,wire_length_um,363380
+l2f_bank_1100,bench_fill_lines_per_kcycle,1000
+l2f_bank_1100,bench_read_latency_cycles,6
+l2f_bank_1100,cell_area_um2,1934.88
+l2f_bank_1100,core_area_um2,20294
+l2f_bank_1100,die_area_um2,24330.2
+l2f_bank_1100,excepted_endpoints,0
+l2f_bank_1100,exceptions,4
+l2f_bank_1100,hold_slack_ns,0.010525
+l2f_bank_1100,period_ns,0.909
+l2f_bank_1100,power_mw,60.7804
+l2f_bank_1100,setup_slack_ns,0.041693
+l2f_bank_1100,synth_cells,9026
+l2f_bank_1100,timed_endpoints,12722
+l2f_bank_1100,wire_length_um,352314
 l2f_top,bench_fill_lines_per_kcycle,1000
 l2f_top,bench_read_latency_cycles,6
 l2f_top,cell_area_um2,8193.19
@@ -27,3 +41,17 @@ l2f_top,setup_slack_ns,0.02725
 l2f_top,synth_cells,29592
 l2f_top,timed_endpoints,59722
 l2f_top,wire_length_um,1.00424e+06
+l2f_top_1100,bench_fill_lines_per_kcycle,1000
+l2f_top_1100,bench_read_latency_cycles,6
+l2f_top_1100,cell_area_um2,8078.14
+l2f_top_1100,core_area_um2,134135
+l2f_top_1100,die_area_um2,137150
+l2f_top_1100,excepted_endpoints,0
+l2f_top_1100,exceptions,4
+l2f_top_1100,hold_slack_ns,0.013787
+l2f_top_1100,period_ns,0.909
+l2f_top_1100,power_mw,261.33
+l2f_top_1100,setup_slack_ns,0.022354
+l2f_top_1100,synth_cells,29582
+l2f_top_1100,timed_endpoints,59722
+l2f_top_1100,wire_length_um,1.00102e+06

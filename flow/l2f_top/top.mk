@@ -3,6 +3,8 @@ TOP_RTL := $(filter-out rtl/l2f_bank.v rtl/l2f_sram.v,$(sort $(wildcard rtl/*.v)
 TOP_SDC := constraints/l2f_top$(G).sdc
 TOP_SHIFT_SDC := constraints/l2f_top_shift.sdc
 TOP_CONFIG := flow/l2f_top/config$(G).mk
+TOP_FLOORPLAN_CONFIG := flow/l2f_top/config.mk
+TOP_SETTINGS := $(TOP_CONFIG) $(if $(G),$(TOP_FLOORPLAN_CONFIG))
 TOP_LATE_SCRIPTS := $(addprefix flow/l2f_top/,bank_chains.tcl bank_clock.tcl bumps.tcl image.tcl report_stage.tcl \
   pre_cts.tcl post_cts.tcl eco.tcl bank_budgets.tcl final_rc.tcl views.tcl abstract.tcl)
 TOP_SCRIPTS := $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard flow/l2f_top/*.tcl)) $(if $(G),$(wildcard flow/l2f_top$(G)/*.tcl))
@@ -58,7 +60,7 @@ $(TOP_NETLIST): $(TOP)/synth.key
 
 # floorplan: banks, spine regions, taps, power grid and pins; scan flops swapped in after the floorplan
 $(TOP)/floorplan.key: $(TOP_NETLIST) FORCE
-	$(call stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SCRIPTS) $(TOP_BANK_LEF) tools/tools.mk)
+	$(call stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_SCRIPTS) $(TOP_BANK_LEF) tools/tools.mk)
 
 $(TOP)/2_floorplan.def: $(TOP)/floorplan.key
 	rm -rf $(TOP_ORFS)
@@ -75,7 +77,7 @@ $(TOP_BANK_CHAINS): $(TOP_BANK_DB) flow/l2f_top/bank_chains.tcl
 # placement: global placement in stage bands, an incremental pass without them, scan stitching by location, design
 # repair, detailed placement, and timing repair at ideal clocks
 $(TOP)/place.key: $(TOP)/2_floorplan.def $(TOP_BANK_CHAINS) FORCE
-	$(call stamp,$@,$(TOP)/floorplan.key $(TOP_CONFIG) $(TOP_SCRIPTS) $(TOP_BANK_CHAINS) $(TOP_BANK_FAST_LIB) \
+	$(call stamp,$@,$(TOP)/floorplan.key $(TOP_SETTINGS) $(TOP_SCRIPTS) $(TOP_BANK_CHAINS) $(TOP_BANK_FAST_LIB) \
 	  tools/noise_cures.tcl)
 
 $(TOP)/3_place.def: $(TOP)/place.key
@@ -166,7 +168,7 @@ $(TOP_BANK_CLOCK_FAST): $(TOP_BANK_FINAL_DB) $(TOP_BANK_SPEF) $(BANK_VIEWS)/l2f_
 
 # clock tree from the placement after its timing repair, which the flow's own tree step would not start from
 $(TOP)/cts.key: $(TOP)/3_place.def $(TOP_BANK_CLOCK) FORCE
-	$(call stamp,$@,$(TOP)/place.key $(TOP_CONFIG) flow/l2f_top/pre_cts.tcl flow/l2f_top/post_cts.tcl $(TOP_BANK_LIB) \
+	$(call stamp,$@,$(TOP)/place.key $(TOP_SETTINGS) flow/l2f_top/pre_cts.tcl flow/l2f_top/post_cts.tcl $(TOP_BANK_LIB) \
 	  $(TOP_BANK_FAST_LIB) $(TOP_BANK_CLOCK))
 
 $(TOP)/4_cts.def: $(TOP)/cts.key
@@ -177,7 +179,7 @@ $(TOP)/4_cts.def: $(TOP)/cts.key
 
 # global route with repair, then detailed route and filler cells
 $(TOP)/route.key: $(TOP)/4_cts.def FORCE
-	$(call stamp,$@,$(TOP)/cts.key $(TOP_CONFIG))
+	$(call stamp,$@,$(TOP)/cts.key $(TOP_SETTINGS))
 
 $(TOP)/5_1_grt.def: $(TOP)/route.key
 	cp $(TOP)/4_cts.odb $(TOP_RESULTS)/4_cts.odb
@@ -282,7 +284,7 @@ $(TOP)/reports/final_budgets.txt: $(TOP)/6_final_vias.spef $(TOP_BANK_CLOCK) $(T
 	grep 'bank_budgets:' $(TOP)/reports/final_budgets.log
 
 $(TOP)/final.key: $(TOP)/$(TOP_ROUTED).def FORCE
-	$(call stamp,$@,$(TOP)/$(TOP_ROUTED).odb $(TOP_CONFIG) flow/l2f_top/final_rc.tcl flow/l2f_top/gds_pins.py \
+	$(call stamp,$@,$(TOP)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/l2f_top/final_rc.tcl flow/l2f_top/gds_pins.py \
 	  $(TOP_BANK_GDS))
 
 # final report with extraction, final DEF and netlist, and the GDS merged with the bank's by the open tools
@@ -346,7 +348,7 @@ $(TOP_VIEWS)/l2f_top.lef: $(TOP)/6_final_vias.spef flow/l2f_top/views.tcl flow/l
 
 # the floorplan check on the latest stage, and on a copy with u_bank1 mirrored, where it must fail
 TOP_CHECK_DEF ?= $(lastword $(wildcard $(TOP)/3_place.def $(TOP)/5_route.def $(TOP)/6_final.def))
-CHECK_TOP = DEF_FILE=$(1) CONFIG=$(TOP_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_BANK_LEF)" \
+CHECK_TOP = DEF_FILE=$(1) CONFIG=$(TOP_FLOORPLAN_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_BANK_LEF)" \
   BANK_CHAINS=$(TOP_BANK_CHAINS) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_top_floorplan.tcl
 
 check-top: $(TOP_CHECK_DEF) $(TOP_BANK_CHAINS) $(TOP_CONFIG) scripts/check_top_floorplan.tcl
