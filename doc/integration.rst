@@ -151,6 +151,38 @@ and covering three. The macro draws 239.0 mW at the typical corner on the bench'
 for each bank (its eight SRAM macros taken at 3.5 mW each). The 3% static drop is shared: 2.4% for the top and 0.6% for each bank
 partition. The chip's own drop, from its bumps to the pads, comes on top of the macro's.
 
+The 1,100 MHz grade
+-------------------
+
+The macro's second speed grade runs ``clk`` at 1,100 MHz (909 ps) and ``axil_clk`` at 550 MHz (1,818 ps), and
+drops into the same place as the 1,000 MHz part: the same outline, pin map, pin layers, M9 straps and bump
+pattern, the same outside delays in picoseconds (the table above), and the same scan chains. Its views come from
+``make handoff`` in ``build/handoff/l2f_top_1100/`` and ``build/handoff/l2f_bank_1100/``, under the same cell
+names, so a chip uses one part or the other. Figures come from the grade's sign-off run signoff-1100-01
+(``runs/signoff-1100-01.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,000 MHz part
+     - 1,100 MHz grade
+   * - ``clk`` insertion delay to the port registers, SS / FF
+     - 407.5 ps / 232.2 ps
+     - 456.7 ps / 259.7 ps
+   * - power at the typical corner, full-rate workload
+     - 239.0 mW (55.45 mW a bank)
+     - 261.33 mW (60.78 mW a bank, its SRAM macros taken at 3.85 mW each)
+   * - static drop, own analysis: VDD / VSS / both levels against 3%
+     - 1.55% / 2.07% / 2.55%
+     - 1.695% / 2.273% / 2.79%
+
+The grade's insertion delay is longer than the 1,000 MHz part's, so a chip that changes grade must balance its
+registers at the macro's ports again. Within the grade the bank partition has its own budgets (:doc:`budgets`), and
+the same open items apply as below: the sign-off's static drop check at the top (``l2f_top_1100:ir``, 12.77% on
+VDD with each bank's current drawn at one column, against the own analysis's 1.695%), the sampled design-rule
+windows, and the SRAM macros' estimates.
+
 What stays open
 ---------------
 

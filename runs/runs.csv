@@ -79,3 +79,10 @@ flat-07,both,flat timing of top-18 with bank-31 (every bank port within its budg
 top-19,l2f_top,sign-off (open on the ir row alone),27.3,0,13.2,-,0,8193,53337,7ed0b79
 flat-08,both,flat timing of top-19 with bank-31 (every bank port within its budget),27.0,0,13.2,-,-,-,-,7ed0b79
 release-1.0,both,release run: make signoff from a clean checkout in an empty folder (record passes; bank PASS, top OPEN on ir alone),27.3,0,13.2,-,0,8193,53337,cad5848
+bank-1100-01,l2f_bank,final (1.0's budgets at 0.909 ns: req_valid to the input clock gate misses),-12.3,-12.3,10.1,-,-,13242,13732,4def319
+top-1100-01,l2f_top,final on bank-1100-01's views (the ECO closes the command gate's enable),20.9,0,15.5,-,-,8050,52480,4def319
+flat-1100-01,both,first flat run of the grade (every port within 1.0's budgets; rebudget from it),19.9,0,14.7,-,-,-,-,4def319
+bank-1100-02,l2f_bank,final after the grade's rebudget,38.0,0,11.1,-,-,-,14035,1d0a900
+top-1100-02,l2f_top,final on bank-1100-02's views,21.6,0,13.8,-,-,-,52659,1d0a900
+flat-1100-02,both,flat timing of top-1100-02 with bank-1100-02 (every bank port within the grade's budgets),20.4,0,13.8,-,-,-,-,1d0a900
+signoff-1100-01,both,grade sign-off (bank PASS; top fails on the ir fault alone; targets stopped on the settings file),22.4,0,13.8,-,0,8078,52659,1d0a900

@@ -20,7 +20,20 @@ during this run, which the command had already read, so the verdict is FAIL rath
 The own scripts all passed but ``targets`` on the bank, which stopped at once: the check reads the partition's
 outline from its settings file, and the grade's settings file only includes the 1,000 MHz part's. The floorplan
 checks now read the file that holds the outline and layers (``flow/l2f_bank/config.mk``), and the grade's build
-stamps count that file too, so that a change to it rebuilds the grade.
+stamps count that file too, so that a change to it rebuilds the grade. With the new stamps both levels were built
+again from the floorplan on, and their final DEFs and netlists came out byte for byte as before. ``make signoff-own
+GRADE=1100`` on commit 44d8866 then passed every own script, ``targets`` included:
+
+.. code-block:: text
+
+   PASS outline                core 125.658 x 188.190 um, height to width 1.50 (1.3 to 1.5), die 127.818 x 190.350 um
+   PASS utilization            start 53.0% (53% +- 1), routed 55.7% of 23648 um2 (cells with a signal pin and macros)
+   PASS reserved_m6            36301 M6 shapes of the partition, 0 of 992 reserved tracks reached
+   PASS slvt_share             451 of 52659 cells SLVT, 0.9% (25% at most)
+   PASS port_clocks_slow       8738 registers, insertion delay 454.0 ps at the top's and 458.0 ps at the banks' (mean 456.7 ps), skew 29.8 ps, worst 17.7 ps from the mean (30 at most)
+   PASS port_clocks_fast       8739 registers, insertion delay 257.6 ps at the top's and 260.8 ps at the banks' (mean 259.7 ps), skew 22.9 ps, worst 12.6 ps from the mean (30 at most)
+   PASS ir_split               partition 0.52% (0.6%), top 2.27% (2.4%), together 2.79% (3%)
+   PASS strip_clearance     105338 top M4 shapes, 1100 bank wires in the pin strips of 4 instances, 0 closer than 40 nm
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # Termoli-L2F
 
 Termoli-L2F is the fill and memset unit of one GPU L2 slice together with the slice's data banks, built in ASAP7
-for a 1.0 GHz core clock as one hard macro. It takes three-dimensional count-and-stride fill descriptors on a
+for a 1.0 GHz core clock as one hard macro, with a second speed grade of the same macro at 1,100 MHz. It takes three-dimensional count-and-stride fill descriptors on a
 256-bit command port, expands them into 128-byte line writes at one line per cycle, and interleaves them with the
 tag pipeline's line reads, writes and invalidates over four banks of 256 lines. The macro holds four instances of
 the hardened bank partition `l2f_bank` (eight 256 x 128 SRAM macros each, with a read-modify-write byte merge and
@@ -12,23 +12,33 @@ sector-valid bits) in mirrored pairs beside a vertical spine that holds the top 
 The specification is [doc/specification.rst](doc/specification.rst) with the port and register behaviour in
 [doc/interface.rst](doc/interface.rst).
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of Termoli-L2F, at commit cad5848. Its figures come from the release run
-(`runs/release-1.0.rst`): `make signoff` from a clean checkout of that commit in a fresh build folder, which rebuilt
-both levels and reproduced the recorded figures of the closing run signoff-07 (the sign-off command's `record`
-check, which compares every main figure with `runs/signoff.csv`).
+Release 1.1 holds two parts of the macro, built from one RTL: the 1,000 MHz part of release 1.0, unchanged, and a
+1,100 MHz speed grade that drops into the same place (same outline, pins, bumps and outside delays). Each part has
+its own constraints, sign-off configurations and build folders; `make signoff` builds and signs off the 1,000 MHz
+part and `make signoff-1100` the grade. The figures below come from the sign-off runs signoff-07 (1,000 MHz, commit
+7ed0b79, reproduced by the release run of 1.0 at cad5848) and signoff-1100-01 (1,100 MHz, commit 1d0a900).
 
-| Level | Sign-off verdict | What is open |
-|---|---|---|
-| `l2f_bank` (bank-31) | **SIGNOFF PASS**, with its locked outline goal | nothing |
-| `l2f_top` (top-19 on bank-31) | SIGNOFF OPEN (28 checks pass) | `ir` only, a fault of the sign-off command (`tool:` row in `signoff/pending`): it draws each bank's current at one column of the bank's pins and reads 11.65% on VDD against 2.4%. The own analysis `make ir-top`, with each bank's current spread along its pins, stands in for it and reads 1.55% on VDD and 2.07% on VSS |
+| Part | Level | Sign-off verdict | What is open |
+|---|---|---|---|
+| 1,000 MHz | `l2f_bank` (bank-31) | **SIGNOFF PASS**, with its locked outline goal | nothing |
+| 1,000 MHz | `l2f_top` (top-19) | SIGNOFF OPEN (28 checks pass) | `ir` only (`l2f_top:ir`) |
+| 1,100 MHz | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS**, with its locked outline goal | nothing |
+| 1,100 MHz | `l2f_top_1100` (top-1100-02) | 28 checks pass, `ir` fails | `ir` only (`l2f_top_1100:ir`) |
 
-The partition is signed off; the macro is not, while its `ir` item stays open on the command's fault. Every own
-script passed in the same run: scan shift through all 8 bank and 48 top chains, the four-state reset check, flat
-timing over both levels at both corners in both modes with every port of the four bank instances within its
-budget, the top's static drop with the banks' current spread over their pins, every target that the sign-off
-command does not measure, and the top's M4 clearance to the banks' wires at their pin edges.
+Both partitions are signed off; neither macro is, while its `ir` item stays open on a fault of the sign-off
+command (`tool:` rows in `signoff/pending`): the check draws each bank's current at one column of the bank's pins
+and reads 11.65% (1,000 MHz) and 12.77% (1,100 MHz) on VDD against 2.4%. The own analysis `make ir-top`, with each
+bank's current spread along its pins, stands in for it and passes on both parts (VSS, the worse rail: 2.07% and
+2.273%). Every own script passed on both parts: scan shift through all 8 bank and 48 top chains, the four-state reset
+check, flat timing over both levels at both corners in both modes with every port of the four bank instances
+within its budget, the top's static drop, every target that the sign-off command does not measure, and the top's
+M4 clearance to the banks' wires at their pin edges.
+
+The grade needed no change to the RTL, the layout scripts or their settings: its constraints have the shorter
+periods and, in the partition, the one rebudget of the grade (500 ps on the request's control fields and the
+acknowledgements, from the grade's first flat run; `runs/grade-1100-01.rst`, `doc/budgets.rst`).
 
 Known weaknesses, each written down where it stands:
 
@@ -43,42 +53,45 @@ Known weaknesses, each written down where it stands:
   extracted SPEF carry their write time, so they differ between builds in those bytes alone.
 - Bank mutant 9 (an inverted line index bit) survives: it is not visible at the bank's ports
   (`doc/verification.rst`).
+- The grade's top stands at 2.273% of static drop on VSS against 2.4% in the own analysis, and its SLVT share is
+  0.9%: the grade closed without the faster cells, which remain the first reserve for a later speed-up.
 
 The RTL is frozen as of commit fbd666c; a later change needs a reason from a report, a review or a failing test.
 The partition's outline, die 127.818 x 190.350 um (24,330.2 um²) with a core of 125.658 x 188.190 um, is a locked
-goal of its sign-off.
+goal of both parts' sign-off.
 
 ## Targets and results
 
-Figures from the release run, unless a row names another source. Figures that rest on the SRAM macros' abstract or
-their typical-only timing model (every path through a macro, power, static drop) are estimates.
+Figures from signoff-07 for the 1,000 MHz part and signoff-1100-01 for the grade, unless a row names another
+source. Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a
+macro, power, static drop) are estimates.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Core clock | 1.0 GHz | met: setup +52.0 ps (bank, SS), +27.3 ps (top, SS) | sign-off `slack` |
-| Register clock | 500 MHz, synchronous | met; 100 ps pin skew added on crossing paths | sign-off `slack` (top) |
-| Hold at SS and FF | 8 ps uncertainty | met: +13.8 ps (bank, FF), +13.2 ps (top, FF) | sign-off `slack` |
-| Flat timing, both levels | closes at both corners | met: setup +27.0 ps SS, hold +13.2 ps FF, both modes | flat run (`make flat`) |
-| Port registers' clock, both levels | within 30 ps of the mean | 17.3 ps (SS), 14.9 ps (FF) | `make targets` on the flat run |
-| Partition budgets | one rebudget from the flat run, closed again in all four placements | rebudgeted from flat-02; every port of the four instances within its budget at SS and FF (closest: write data 579.1 ps against 670 at SS, scan inputs 25.9 ps against 20 at FF) | `make flat`, `doc/budgets.rst` |
-| Read latency | at most 7 cycles | 6 | bench, `bench_read_latency_cycles` |
-| Contiguous fill | 1 line per cycle | 1,000 lines per 1,000 cycles | bench, `bench_fill_lines_per_kcycle` |
-| Partition outline | about 1.4 to 1, 53% start | 1.50 to 1 (the band between the macro rows needs 20 um), 53.0% start, 55.5% routed | `make targets` |
-| Channels between partitions | at most 12 um | 5.106 um | `make targets` |
-| Partition layers | M1 to M6, every third M6 track free | met: 0 of 992 reserved tracks used | `make targets` |
-| Top layers | to M7 | met | sign-off `routing` (top) |
-| Static drop, partition | 0.6% | 0.47% (VDD), 0.44% (VSS) | sign-off `ir` (bank) |
-| Static drop, top | 2.4% | 2.07% on VSS, 1.55% on VDD with each bank's current spread along its pins (own analysis); the sign-off's check reads 11.65% with each bank's current drawn at one column (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
-| Static drop, both levels | 3% per rail | 2.55% | `make targets` |
-| SLVT share | at most 25% | 0.2% (bank), 0.2% (top) | `make targets` |
-| Cells | about 100,000 placed | 86,670 placed, 108,249 in the final layout: 53,337 top and 4 x 13,728 bank (`STREAMS` = 4; `doc/specification.rst`, Size) | final DEFs |
-| Power | 3.5 mW a macro at full rate | 239.0 mW at TT: 55.45 mW a bank, 50.8 mW of it in its eight SRAM macros with the 3.5 mW a macro added | sign-off `power` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | sign-off `mutants`, `doc/verification.rst` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels, on the windows that the sign-off draws (52 of 260 in the bank, 280 of 1,400 at the top); the top's M4 clearance to the banks' wires at their pin edges checked over the whole die | sign-off `drc`, `lvs`, `make strip-clearance` |
-| Router markers | none | 0 at both levels | sign-off `routing` |
-| Scan | every chain shifts | 8 bank and 48 top chains | `make scan-sim` |
-| Partition outline, locked | die at most 24,330.2 um² | 24,330.2 um² | sign-off `goals` (bank) |
+| Target | Specification | 1,000 MHz part | 1,100 MHz grade | Source |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz; 1,100 MHz for the grade | met: setup +52.0 ps (bank, SS), +27.3 ps (top, SS) | met: setup +41.7 ps (bank, SS), +22.4 ps (top, SS) | sign-off `slack` |
+| Register clock | half the core clock, synchronous | met; 100 ps pin skew added on crossing paths | met, the same | sign-off `slack` (top) |
+| Hold at SS and FF | 8 ps uncertainty | met: +13.8 ps (bank), +13.2 ps (top) | met: +10.5 ps (bank), +13.8 ps (top) | sign-off `slack` |
+| Flat timing, both levels | closes at both corners | met: setup +27.0 ps SS, hold +13.2 ps FF, both modes | met: setup +20.4 ps SS, hold +13.8 ps FF, both modes | flat run (`make flat`) |
+| Port registers' clock, both levels | within 30 ps of the mean | 17.3 ps (SS), 14.9 ps (FF) | 17.7 ps (SS), 12.6 ps (FF) | `make targets` on the flat run |
+| Partition budgets | one rebudget from the flat run, closed again in all four placements | rebudgeted from flat-02; every port within its budget at SS and FF (closest: write data 579.1 ps against 670 at SS) | rebudgeted from flat-1100-01; every port within its budget at SS and FF (closest: response valid 562.3 ps against 625 at SS) | `make flat`, `doc/budgets.rst` |
+| Read latency | at most 7 cycles | 6 | 6 | bench, `bench_read_latency_cycles` |
+| Contiguous fill | 1 line per cycle | 1,000 lines per 1,000 cycles | 1,000 lines per 1,000 cycles | bench, `bench_fill_lines_per_kcycle` |
+| Partition outline | about 1.4 to 1, 53% start | 1.50 to 1 (the band between the macro rows needs 20 um), 53.0% start, 55.5% routed | the same outline | `make targets` |
+| Channels between partitions | at most 12 um | 5.106 um | 5.106 um | `make targets` |
+| Partition layers | M1 to M6, every third M6 track free | met: 0 of 992 reserved tracks used | met | `make targets` |
+| Top layers | to M7 | met | met | sign-off `routing` (top) |
+| Static drop, partition | 0.6% | 0.47% (VDD), 0.44% (VSS) | 0.52% | sign-off `ir` (bank) |
+| Static drop, top | 2.4% | 2.07% on VSS, 1.55% on VDD (own analysis); the sign-off's check reads 11.65% (listed with `tool:`) | 2.273% on VSS, 1.695% on VDD (own analysis); the sign-off's check reads 12.77% (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
+| Static drop, both levels | 3% per rail | 2.55% | 2.79% | `make targets` |
+| SLVT share | at most 25% | 0.2% (bank), 0.2% (top) | 0.1% (bank), 0.9% (top) | `make targets` |
+| Cells | about 100,000 placed | 86,670 placed, 108,249 in the final layout: 53,337 top and 4 x 13,728 bank (`doc/specification.rst`, Size) | 52,659 top and 4 x 14,035 bank in the final layout | final DEFs |
+| Power | 3.5 mW a macro at full rate at 1.0 GHz, 3.85 mW at 1.1 GHz | 239.0 mW at TT, 55.45 mW a bank | 261.33 mW at TT, 60.78 mW a bank | sign-off `power` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | top 100% and 100%, bank 96.7% (29 of 30; mutant 9 survives, as in the 1,000 MHz part) and 100% | sign-off `mutants`, `doc/verification.rst` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels, on the sampled windows (52 of 260 in the bank, 280 of 1,400 at the top); the top's M4 clearance to the banks' pin edges over the whole die | pass at both levels, on the same sampled windows and clearance check | sign-off `drc`, `lvs`, `make strip-clearance` |
+| Router markers | none | 0 at both levels | 0 at both levels | sign-off `routing` |
+| Scan | every chain shifts | 8 bank and 48 top chains | 8 bank and 48 top chains | `make scan-sim` |
+| Partition outline, locked | die at most 24,330.2 um² | 24,330.2 um² | 24,330.2 um² | sign-off `goals` (bank) |
 
 ## Hand-off
 
@@ -112,7 +125,8 @@ the floorplan check and the M4 clearance check on its stand-in cases. Other targ
 | `make synth-top place-top cts-top route-top eco-top final-top views-top` | the top level with the partition's views and GDS |
 | `make signoff` | every level to GDS and the hand-off folder, then the sign-off command on the bank and on the top, comparing their figures with `runs/signoff.csv`, then the own scripts |
 | `make signoff-record` | the same, renewing `runs/signoff.csv`; run only after a change that moves the figures, and committed with its reason |
-| `make handoff` | the hand-off views under `build/handoff/` |
+| `make signoff-1100`, `make signoff-1100-record` | the same for the 1,100 MHz grade, in its own build folders; any other target builds the grade with `GRADE=1100` |
+| `make handoff` | the hand-off views of both parts under `build/handoff/` |
 | `make scan-sim xcheck flat ir-top targets strip-clearance` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
 | `make model` | the Murphi models of the fence protocol and the bank pipeline (outside CI; needs rumur) |
 
