@@ -294,5 +294,5 @@ include test.mk
 include signoff_own.mk
 include flat.mk
 include signoff.mk
-include handoff.mk
 include handoff_sdc.mk
+include handoff.mk

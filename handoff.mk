@@ -36,8 +36,11 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.gds,$(TOP)/6_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.lef,$(TOP_VIEWS)/l2f_top.lef))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.v,$(TOP)/6_final.v))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.spef,$(TOP)/6_final_vias.spef))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.sdc,$(TOP_SDC)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top_shift.sdc,$(TOP_SHIFT_SDC)))
+# the constraints with each mean-arrival reference written out as the register clock pin it names on this layout,
+# so that a timer without the sign-off command reads them (handoff_sdc.mk); their check is an own script of the
+# sign-off run
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top.sdc,$(HANDOFF_SDC_TOP)/$(notdir $(TOP_SDC))))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/l2f_top_shift.sdc,$(HANDOFF_SDC_TOP)/$(notdir $(TOP_SHIFT_SDC))))
 # the timing models are written beside the abstract, one session a corner
 $(HANDOFF_TOP)/l2f_top_%.lib: $(TOP_VIEWS)/l2f_top.lef
 	@mkdir -p $(@D)
@@ -48,18 +51,18 @@ view_ff := fast
 view_tt := typical
 
 # the partition: abstract with the reserved M6 tracks free, final netlist, parasitics, the constraints with the
-# final budgets, and a timing model for each corner
+# final budgets written out as above, and a timing model for each corner
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.gds,$(BANK)/6_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.lef,$(BANK_VIEWS)/l2f_bank.lef))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.v,$(BANK)/6_final.v))
 $(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.spef,$(BANK)/6_final_vias.spef))
-$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.sdc,$(BANK_SDC)))
-$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank_shift.sdc,$(BANK_SHIFT_SDC)))
+$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank.sdc,$(HANDOFF_SDC_BANK)/$(notdir $(BANK_SDC))))
+$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank_shift.sdc,$(HANDOFF_SDC_BANK)/$(notdir $(BANK_SHIFT_SDC))))
 $(foreach corner,slow fast typical,$(eval $(call handoff_copy,$(HANDOFF_BANK)/l2f_bank_$(corner_$(corner)).lib,\
   $(BANK_VIEWS)/l2f_bank_$(corner).lib)))
 
 $(HANDOFF_TOP)/SHA256SUMS: $(HANDOFF_TOP_FILES)
-	cd $(@D) && sha256sum $(notdir $^) > $(@F)
+	cd $(@D) && sha256sum $(notdir $(HANDOFF_TOP_FILES)) > $(@F)
 
 $(HANDOFF_BANK)/SHA256SUMS: $(HANDOFF_BANK_FILES) $(BANK)/reports/check_abstract.txt
 	cd $(@D) && sha256sum $(notdir $(HANDOFF_BANK_FILES)) > $(@F)

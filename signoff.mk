@@ -57,5 +57,6 @@ signoff-status-run:
 signoff-build: final-bank views-bank final-top views-top handoff-part
 
 # the project's own checks: scan shift through every chain, four-state reset check, flat timing, the top's static
-# drop with the banks' current spread over their pins, targets, and the top's M4 clearance to the banks' strip wires
-signoff-own: scan-sim xcheck flat ir-top targets strip-clearance
+# drop with the banks' current spread over their pins, targets, the top's M4 clearance to the banks' strip wires, and
+# the hand-off constraints' port slacks against the committed constraints'
+signoff-own: scan-sim xcheck flat ir-top targets strip-clearance handoff-sdc-check
