@@ -194,5 +194,6 @@ What stays open
   is checked over the whole die by ``make strip-clearance``.
 - The SRAM macros have an abstract layout and a typical-only timing model, derated by 10% at the slow and fast
   corners, so every path through them, the power and the static drop are estimates.
-- The constraints source procedures of the sign-off command for the mean clock arrival (:doc:`handoff`).
+- The committed constraints source procedures of the sign-off command for the mean clock arrival; the hand-off
+  constraints have the reference written out as a register clock pin and need none (:doc:`handoff`).
 - Only orientation N is signed off.

@@ -53,6 +53,12 @@ Known weaknesses, each written down where it stands:
   extracted SPEF carry their write time, so they differ between builds in those bytes alone.
 - Bank mutant 9 (an inverted line index bit) survives: it is not visible at the bank's ports
   (`doc/verification.rst`).
+- The hand-off constraints' check compares against the committed files read with both corners loaded. Read one
+  corner at a time, as the sign-off reads them, the committed files may name another reference register, which
+  moved port slacks by up to 3.0 ps in the bank. Its bad input moves only the first reference of each file (the
+  core clock's), so a wrong `axil_clk` reference alone has not been shown to fail it. In shift mode the check's
+  timer reaches about half the bank's registers only through the clock's falling edge (1,176 of 2,497 at SS); this
+  was not traced further.
 - The grade's top stands at 2.273% of static drop on VSS against 2.4% in the own analysis, and its SLVT share is
   0.9%: the grade closed without the faster cells, which remain the first reserve for a later speed-up.
 
@@ -104,6 +110,12 @@ insertion delay, resets, port budgets, scan, power, and what stays open).
 |---|---|
 | `build/handoff/l2f_top/` | the hard macro: `l2f_top.gds` with the banks merged, abstract `l2f_top.lef` with the M9 supply straps as pins, `l2f_top_ss.lib`, `l2f_top_ff.lib`, `l2f_top_tt.lib` (one session a corner, no driving cell), `l2f_top.v`, `l2f_top.spef`, `l2f_top.sdc` and `l2f_top_shift.sdc` |
 | `build/handoff/l2f_bank/` | the partition: `l2f_bank.gds`, abstract `l2f_bank.lef` with the reserved M6 tracks free, Liberty at SS, FF and TT, `l2f_bank.v`, `l2f_bank.spef`, and its constraints with the final budget, `l2f_bank.sdc` and `l2f_bank_shift.sdc` |
+| `build/handoff/l2f_top_1100/`, `build/handoff/l2f_bank_1100/` | the same views of the 1,100 MHz grade, under the same names |
+
+The hand-off constraints are the committed ones written out on the final layout, with each port budget's reference
+(the mean clock arrival at the port registers, which the committed files take from the sign-off command's
+procedures) resolved to the register clock pin that it names, so that a timer elsewhere reads them. The own check
+`make handoff-sdc` shows that they give every port the committed files' setup and hold slack at SS and FF.
 
 The partition's hand-off items are its abstract, its constraints as closed (`constraints/l2f_bank.sdc`), and
 [doc/budgets.rst](doc/budgets.rst) with the budget table before and after the rebudget and the final table against
@@ -127,7 +139,7 @@ the floorplan check and the M4 clearance check on its stand-in cases. Other targ
 | `make signoff-record` | the same, renewing `runs/signoff.csv`; run only after a change that moves the figures, and committed with its reason |
 | `make signoff-1100`, `make signoff-1100-record` | the same for the 1,100 MHz grade, in its own build folders; any other target builds the grade with `GRADE=1100` |
 | `make handoff` | the hand-off views of both parts under `build/handoff/` |
-| `make scan-sim xcheck flat ir-top targets strip-clearance` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
+| `make scan-sim xcheck flat ir-top targets strip-clearance handoff-sdc` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges, the hand-off constraints' port slacks against the committed constraints'; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
 | `make model` | the Murphi models of the fence protocol and the bank pipeline (outside CI; needs rumur) |
 
 `build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and
