@@ -86,3 +86,4 @@ bank-1100-02,l2f_bank,final after the grade's rebudget,38.0,0,11.1,-,-,-,14035,1
 top-1100-02,l2f_top,final on bank-1100-02's views,21.6,0,13.8,-,-,-,52659,1d0a900
 flat-1100-02,both,flat timing of top-1100-02 with bank-1100-02 (every bank port within the grade's budgets),20.4,0,13.8,-,-,-,-,1d0a900
 signoff-1100-01,both,grade sign-off (bank PASS; top fails on the ir fault alone; targets stopped on the settings file),22.4,0,13.8,-,0,8078,52659,1d0a900
+release-1.1,both,release run: make signoff and make signoff-1100 from a clean checkout in an empty folder (record and lock pass at all four levels; banks PASS; tops OPEN on ir alone),27.3/22.4,0,13.2/13.8,-,0,-,-,0595ed9

@@ -1,11 +1,11 @@
 # Termoli-L2F
 
 Termoli-L2F is the fill and memset unit of one GPU L2 slice together with the slice's data banks, built in ASAP7
-for a 1.0 GHz core clock as one hard macro, with a second speed grade of the same macro at 1,100 MHz. It takes three-dimensional count-and-stride fill descriptors on a
-256-bit command port, expands them into 128-byte line writes at one line per cycle, and interleaves them with the
-tag pipeline's line reads, writes and invalidates over four banks of 256 lines. The macro holds four instances of
-the hardened bank partition `l2f_bank` (eight 256 x 128 SRAM macros each, with a read-modify-write byte merge and
-sector-valid bits) in mirrored pairs beside a vertical spine that holds the top level `l2f_top`.
+for a 1.0 GHz core clock as one hard macro, with a second speed grade of the same macro at 1,100 MHz. It takes
+three-dimensional count-and-stride fill descriptors on a 256-bit command port, expands them into 128-byte line
+writes at one line per cycle, and interleaves them with the tag pipeline's line reads, writes and invalidates over
+four banks of 256 lines. The macro holds four instances of the hardened bank partition `l2f_bank` (eight 256 x
+128 SRAM macros each, with a read-modify-write byte merge and sector-valid bits) in mirrored pairs beside a vertical spine that holds the top level `l2f_top`.
 
 <img src="doc/images/l2f_top_routed.png" width="360" alt="routed l2f_top with its four bank partitions">
 
@@ -17,15 +17,18 @@ The specification is [doc/specification.rst](doc/specification.rst) with the por
 Release 1.1 holds two parts of the macro, built from one RTL: the 1,000 MHz part of release 1.0, unchanged, and a
 1,100 MHz speed grade that drops into the same place (same outline, pins, bumps and outside delays). Each part has
 its own constraints, sign-off configurations and build folders; `make signoff` builds and signs off the 1,000 MHz
-part and `make signoff-1100` the grade. The figures below come from the sign-off runs signoff-07 (1,000 MHz, commit
-7ed0b79, reproduced by the release run of 1.0 at cad5848) and signoff-1100-01 (1,100 MHz, commit 1d0a900).
+part and `make signoff-1100` the grade. The release commit is 0595ed9. Its release run (`runs/release-1.1.rst`),
+`make signoff` and `make signoff-1100` from a clean checkout of that commit in a fresh build folder, rebuilt both
+parts and reproduced the recorded figures of signoff-07 (1,000 MHz, commit 7ed0b79) and signoff-1100-01 (1,100 MHz,
+commit 1d0a900) at every level (the sign-off command's `record` check), with the `lock` check passing at every
+level. The 1,000 MHz part rebuilt to the final DEFs of release 1.0 byte for byte.
 
 | Part | Level | Sign-off verdict | What is open |
 |---|---|---|---|
-| 1,000 MHz | `l2f_bank` (bank-31) | **SIGNOFF PASS**, with its locked outline goal | nothing |
-| 1,000 MHz | `l2f_top` (top-19) | SIGNOFF OPEN (28 checks pass) | `ir` only (`l2f_top:ir`) |
-| 1,100 MHz | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS**, with its locked outline goal | nothing |
-| 1,100 MHz | `l2f_top_1100` (top-1100-02) | 28 checks pass, `ir` fails | `ir` only (`l2f_top_1100:ir`) |
+| 1,000 MHz | `l2f_bank` (bank-31) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
+| 1,000 MHz | `l2f_top` (top-19) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top:ir`) |
+| 1,100 MHz | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
+| 1,100 MHz | `l2f_top_1100` (top-1100-02) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top_1100:ir`) |
 
 Both partitions are signed off; neither macro is, while its `ir` item stays open on a fault of the sign-off
 command (`tool:` rows in `signoff/pending`): the check draws each bank's current at one column of the bank's pins
@@ -36,6 +39,8 @@ check, flat timing over both levels at both corners in both modes with every por
 within its budget, the top's static drop, every target that the sign-off command does not measure, and the top's
 M4 clearance to the banks' wires at their pin edges.
 
+The picture above is the 1,000 MHz part's routed top (top-19); the grade's (top-1100-02) is
+[doc/images/l2f_top_1100_routed.png](doc/images/l2f_top_1100_routed.png), made by `make image-routed-top GRADE=1100`.
 The grade needed no change to the RTL, the layout scripts or their settings: its constraints have the shorter
 periods and, in the partition, the one rebudget of the grade (500 ps on the request's control fields and the
 acknowledgements, from the grade's first flat run; `runs/grade-1100-01.rst`, `doc/budgets.rst`).
@@ -68,8 +73,8 @@ goal of both parts' sign-off.
 
 ## Targets and results
 
-Figures from signoff-07 for the 1,000 MHz part and signoff-1100-01 for the grade, unless a row names another
-source. Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a
+Figures from signoff-07 for the 1,000 MHz part and signoff-1100-01 for the grade, each reproduced by the release
+run of 1.1, unless a row names another source. Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a
 macro, power, static drop) are estimates.
 
 | Target | Specification | 1,000 MHz part | 1,100 MHz grade | Source |
