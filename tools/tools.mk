@@ -47,6 +47,8 @@ endef
 
 # the ECO's hold repair, sourced by the layout's ECO script
 ECO_HOLD_REPAIR := $(abspath tools/eco_hold.tcl)
+# the repair's effort in the revision B ECO
+ECO_REPAIR_SETTINGS := $(abspath tools/eco_effort.tcl)
 
 # simulation: $(call run_simulation,FILELIST,TOP,SEED)
 define run_simulation
