@@ -10,6 +10,10 @@ THREADS := 4
 # configurations, build folders and layout settings (flow/*/config_1100.mk, with its own scripts in flow/*_1100)
 GRADE ?=
 G := $(if $(GRADE),_$(GRADE))
+# design revision: empty for the released design, b for revision B, made by an ECO on the released top of the same
+# grade (eco/, flow/l2f_top/eco_b.mk), with folders and sign-off configurations of its own under the suffix _b
+REV ?=
+R := $(if $(REV),_$(REV))
 SIGNOFF_HOME := /opt/signoff
 
 include tools/tools.mk
@@ -284,6 +288,7 @@ check-bank-fails: $(BANK)/3_place.def
 # run_ rules above and the bank's results under $(BANK)
 TOP_SYNTH_TARGETS :=
 TOP_PLACE_TARGETS :=
+include eco.mk
 -include flow/l2f_top/top.mk
 include model/model.mk
 

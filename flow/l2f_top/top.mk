@@ -1,5 +1,10 @@
-TOP := $(BUILD)/l2f_top$(G)
+TOP := $(BUILD)/l2f_top$(G)$(R)
 TOP_RTL := $(filter-out rtl/l2f_bank.v rtl/l2f_sram.v,$(sort $(wildcard rtl/*.v)))
+# revision B is synthesized from the patched copies, and its layout is its part's released layout after the ECO
+ifneq ($(REV),)
+TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+TOP_RELEASED := $(BUILD)/l2f_top$(G)
+endif
 TOP_SDC := constraints/l2f_top$(G).sdc
 TOP_SHIFT_SDC := constraints/l2f_top_shift.sdc
 TOP_CONFIG := flow/l2f_top/config$(G).mk
@@ -49,7 +54,7 @@ image-top: $(TOP_IMAGE)
 early-top: $(TOP)/early.txt
 
 # synthesis, with the bank as a library cell behind its timing view
-$(TOP)/synth.key: FORCE
+$(TOP)/synth.key: $(if $(REV),$(ECO_SRC)/applied.txt) FORCE
 	@test -f $(TOP_BANK_LIB) -a -f $(TOP_BANK_LEF) || \
 	  { echo "synth-top: the bank's views $(TOP_BANK_LEF) and $(TOP_BANK_LIB) are missing"; exit 1; }
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
@@ -283,6 +288,7 @@ $(TOP)/reports/final_budgets.txt: $(TOP)/6_final_vias.spef $(TOP_BANK_CLOCK) $(T
 	BANK_BUDGET_REPORT=$(TOP)/reports/final_budgets $(call run_pnr_script,scripts/budget_count.tcl,$(TOP)/reports/final_budgets.log)
 	grep 'bank_budgets:' $(TOP)/reports/final_budgets.log
 
+ifeq ($(REV),)
 $(TOP)/final.key: $(TOP)/$(TOP_ROUTED).def FORCE
 	$(call stamp,$@,$(TOP)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/l2f_top/final_rc.tcl flow/l2f_top/gds_pins.py \
 	  $(TOP_BANK_GDS))
@@ -297,6 +303,9 @@ $(TOP)/6_final.gds: $(TOP)/final.key
 	$(TOP_FLOW_ENV) $(call run_pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_NETLIST),do-gds)
 	$(PYTHON_EXE) flow/l2f_top/gds_pins.py $(TOP_RESULTS)/6_final.gds l2f_bank $@ > $(TOP)/gds_pins.log
 	cat $(TOP)/gds_pins.log
+else
+include flow/l2f_top/eco_b.mk
+endif
 
 # the committed picture of the routed top, drawn from the final DEF as the placed one is
 TOP_ROUTED_IMAGE := doc/images/l2f_top$(G)_routed.png
