@@ -1,6 +1,6 @@
 # flat timing of both levels, and the targets that the sign-off does not measure
-FLAT := $(BUILD)/flat$(G)
-TARGETS := $(BUILD)/targets$(G)
+FLAT := $(BUILD)/flat$(G)$(R)
+TARGETS := $(BUILD)/targets$(G)$(R)
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 
@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 # else from the flow's final netlist with parasitics extracted here from the final DEF. The kit has one set of
 # extraction rules, so that SPEF serves both corners.
 SIGNOFF_BANK_OUT ?= $(BUILD)/signoff/l2f_bank$(G)
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/l2f_top$(G)
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/l2f_top$(G)$(R)
 signed_off = $(and $(wildcard $(1)/layout/final.v),$(wildcard $(1)/parasitics/SS.spef), \
   $(wildcard $(1)/parasitics/FF.spef))
 

@@ -1,7 +1,7 @@
 # hand-off views of the hard macro and of its partition, collected from the final databases under one folder, with a
 # checksum list in each
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP := $(HANDOFF)/l2f_top$(G)
+HANDOFF_TOP := $(HANDOFF)/l2f_top$(G)$(R)
 HANDOFF_BANK := $(HANDOFF)/l2f_bank$(G)
 
 # the Liberty corners by the names of the kit's libraries
@@ -14,12 +14,15 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,l2f_top.gds l2f_top.lef l2f_top
 HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/,l2f_bank.gds l2f_bank.lef l2f_bank.v l2f_bank.spef l2f_bank.sdc \
   l2f_bank_shift.sdc l2f_bank_ss.lib l2f_bank_ff.lib l2f_bank_tt.lib)
 
-# make handoff collects both parts; handoff-part only the part that GRADE names, as make signoff builds it
+# make handoff collects both parts in both revisions; handoff-part only the part and revision that GRADE and REV
+# name, as make signoff builds it. Revision B changes the top alone, so its part's bank is the released one.
 .PHONY: handoff handoff-part
 handoff: handoff-part
-	$(if $(G),,$(MAKE) --no-print-directory handoff-part GRADE=1100)
+	$(if $(G)$(R),,$(MAKE) --no-print-directory handoff-part GRADE=1100)
+	$(if $(G)$(R),,$(MAKE) --no-print-directory handoff-part REV=b)
+	$(if $(G)$(R),,$(MAKE) --no-print-directory handoff-part GRADE=1100 REV=b)
 
-handoff-part: $(HANDOFF_TOP)/SHA256SUMS $(HANDOFF_BANK)/SHA256SUMS
+handoff-part: $(HANDOFF_TOP)/SHA256SUMS $(if $(R),,$(HANDOFF_BANK)/SHA256SUMS)
 	cat $^
 
 # a view is copied where its source changed; each file must hold something

@@ -1,5 +1,6 @@
-SCAN_SIM := $(BUILD)/scan_sim$(G)
-XCHECK := $(BUILD)/xcheck$(G)
+# each part and revision has its own folders; revision B reads the patched RTL and its own layout
+SCAN_SIM := $(BUILD)/scan_sim$(G)$(R)
+XCHECK := $(BUILD)/xcheck$(G)$(R)
 
 # ---- scan shift through every chain of both levels, on their final netlists
 
@@ -13,7 +14,7 @@ SCAN_MODELS := $(SCAN_CELLS)/cells.v $(SCAN_CELLS)/clock_gates.v tb/fakeram_256x
 SCAN_BANK_FINAL := $(firstword $(wildcard $(BANK)/6_final.v $(BANK_RESULTS)/6_final.v))
 SCAN_BANK_ROUTED := $(wildcard $(BANK)/5_3_eco.odb $(BANK)/5_2_route.odb)
 SCAN_TOP_FINAL := $(firstword $(wildcard $(TOP)/6_final.v $(TOP_RESULTS)/6_final.v))
-SCAN_TOP_ROUTED := $(wildcard $(TOP)/5_budgets.odb $(TOP)/5_eco.odb $(TOP)/5_route.odb)
+SCAN_TOP_ROUTED := $(wildcard $(TOP)/5_eco_b_repair.odb $(TOP)/5_budgets.odb $(TOP)/5_eco.odb $(TOP)/5_route.odb)
 
 # $(call scan_netlist,MODULE,FINAL,ROUTED,DIR) copies the netlist into DIR and names its source in DIR/source.txt.
 # A netlist is written from a copy of the database, since the flow may be rewriting it.
@@ -245,14 +246,14 @@ xcheck-fails:
 
 # ---- static drop of the top, with each bank's current spread over its supply pins
 
-IR_TOP := $(BUILD)/irtop$(G)
+IR_TOP := $(BUILD)/irtop$(G)$(R)
 IR_TOP_RUN := $(IR_TOP)/run
 IR_TOP_ODB ?= $(TOP)/6_final.odb
-IR_TOP_POWER ?= $(BUILD)/signoff/l2f_top$(G)/power/instances.tsv
+IR_TOP_POWER ?= $(BUILD)/signoff/l2f_top$(G)$(R)/power/instances.tsv
 IR_BANK_REPORT ?= $(BUILD)/signoff/l2f_bank$(G)/report.json
 IR_BANK_MW ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(IR_BANK_REPORT) 2>/dev/null)
-IR_TOP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/l2f_top$(G).limits.toml)
+IR_TOP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/l2f_top$(G)$(R).limits.toml)
 # the typical corner's supply, at which the power table was taken
 IR_SUPPLY := 0.7
 # each bump point feeds the M9 nodes within a strap's width of it
@@ -279,7 +280,7 @@ ir-top:
 	  echo "power table: $(IR_TOP_POWER), sha256 $$(sha256sum < $(IR_TOP_POWER) | cut -c1-16)"; \
 	  echo "bank power: $(IR_BANK_MW) mW ($(if $(filter file,$(origin IR_BANK_MW)),$(IR_BANK_REPORT),given))"; \
 	} > $(IR_TOP_RUN)/inputs.txt
-	python3 scripts/ir_top.py sources --config signoff/l2f_top$(G).toml --supply $(IR_SUPPLY) --size $(IR_SOURCE_SIZE) \
+	python3 scripts/ir_top.py sources --config signoff/l2f_top$(G)$(R).toml --supply $(IR_SUPPLY) --size $(IR_SOURCE_SIZE) \
 	  --out $(IR_TOP_RUN)
 	start=$$(date +%s); \
 	IR_ODB=$(IR_TOP_RUN)/top.odb IR_POWER=$(IR_TOP_POWER) IR_BANK_MW=$(IR_BANK_MW) IR_SUPPLY=$(IR_SUPPLY) \
@@ -335,7 +336,7 @@ ir-top-fails:
 
 # ---- the top's M4 wires against the bank's own M4 wires in its open pin strips, over the whole die (the sign-off's
 # deck reads only the windows that it draws)
-STRIP_CLEARANCE := $(BUILD)/strip_clearance$(G)
+STRIP_CLEARANCE := $(BUILD)/strip_clearance$(G)$(R)
 STRIP_CASES := tests/cases/strip_clearance
 
 .PHONY: strip-clearance strip-clearance-fails

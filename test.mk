@@ -18,7 +18,7 @@ test:
 	  echo "step times:"; cat $(CI)/times.txt; exit $$status
 
 # the top's mutants take longest, so they start first and the bank's flow and checks run beside them
-ci-steps: ci-function-top ci-stage-bank ci-stage-bank-faults ci-equivalence-bank ci-equivalence-bank-fault \
+ci-steps: ci-function-top ci-function-top-b ci-stage-bank ci-stage-bank-faults ci-equivalence-bank ci-equivalence-bank-fault \
   ci-floorplan-bank ci-early-bank ci-early-top ci-function-bank ci-strip-clearance
 
 # ---- function: lock, design, bench, coverage and mutants of each level, each run in a folder of its own
@@ -30,6 +30,14 @@ ci-function-bank:
 ci-function-top:
 	$(call timed,function_top,signoff run signoff/l2f_top.toml \
 	  --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) --out $(CI)/function_top)
+
+# revision B: the patches in eco/ applied to copies of the RTL, bench and model first. Its bench is the same for
+# both parts, so the 1,000 MHz part's configuration serves.
+.PHONY: ci-function-top-b
+ci-function-top-b:
+	$(call timed,eco_src,$(CI_MAKE) eco-src)
+	$(call timed,function_top_b,signoff run signoff/l2f_top_b.toml \
+	  --only lock$(comma)design$(comma)bench -j $(THREADS) --out $(CI)/function_top_b)
 
 # ---- bank: synthesis and the flow through placement, scan chains stitched after global placement
 CI_SYNTH_BANK := $(CI)/synth_bank
