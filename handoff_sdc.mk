@@ -9,6 +9,22 @@ HANDOFF_SDC_TOLERANCE := 0.01
 handoff_sdc_session = $(3) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) $(1) \
   > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 
+# The sessions read copies of the kit's SEQ libraries in which the ICG cells' CLK to GCLK fall arc for
+# "(ENA) + (!ENA * SE)" has lost its when line. In shift mode (SE at 1) the timer would otherwise disable the
+# unconditional rise arc beside it and leave every register behind a clock gate untimed, which the sign-off times.
+HANDOFF_SDC_LIBERTY := $(HANDOFF_SDC)/liberty
+handoff_sdc_libs = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(HANDOFF_SDC_LIBERTY)/asap7sc7p5t_SEQ_%,$(1))
+
+$(HANDOFF_SDC_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	awk '/^ *timing \(\) \{/ { gate_arc = 0 } /sdf_cond : "\(ENA\) \| \(~ENA & SE\)";/ { gate_arc = 1 } \
+	  gate_arc && /^ *when : / { gate_arc = 0; next } { print }' $< > $@.new
+	diff $< $@.new > $@.diff || test $$? -eq 1
+	grep '^[<>]' $@.diff | sort | uniq -c | tee $@.removed
+	test "$$(grep -c '^ *cell (ICG' $<)" -eq 10 -a "$$(wc -l < $@.removed)" -eq 1
+	grep -q -x ' *10 < *when : "(ENA) + (!ENA \* SE)";' $@.removed
+	mv $@.new $@
+
 # $(call resolved_sdc_rules,NAME,DEF,MACRO_LEFS,SPEF,SLOW_LIBS,FAST_LIBS,SDC,OUT_SDC,REPORT_DIR), for $(eval):
 # OUT_SDC is SDC with each reference taken on the layout with both corners loaded, and handoff-sdc-NAME checks that,
 # read with one corner a session, it gives every port the slack that SDC gives with both loaded. The Liberty views
@@ -19,8 +35,9 @@ resolved_sdc_rules = $(call resolved_sdc_rules_of,$(strip $(1)),$(strip $(2)),$(
 
 define resolved_sdc_rules_of
 HANDOFF_SDC_LAYOUT_$(1) := DEF_FILE=$(2) MACRO_LEFS="$(3)" SPEF_FILE=$(4) SLOW_LIBS="$(5)" FAST_LIBS="$(6)"
+HANDOFF_SDC_COPIES_$(1) := $(filter $(HANDOFF_SDC_LIBERTY)/%,$(5) $(6))
 
-$(8): $(2) $(4) $(7) scripts/resolve_sdc.tcl scripts/sdc_session.tcl
+$(8): $(2) $(4) $(7) $$(HANDOFF_SDC_COPIES_$(1)) scripts/resolve_sdc.tcl scripts/sdc_session.tcl
 	mkdir -p $$(@D) $(9)
 	$$(call handoff_sdc_session,scripts/resolve_sdc.tcl,$(9)/resolve.log,$$(HANDOFF_SDC_LAYOUT_$(1)) \
 	  SESSION_CORNERS="slow fast" SDC_FILE=$(7) OUT_SDC=$$@ REPORT_DIR=$(9))
@@ -28,13 +45,13 @@ $(8): $(2) $(4) $(7) scripts/resolve_sdc.tcl scripts/sdc_session.tcl
 
 # port slacks of the committed file with both corners loaded, as it was resolved, and with each corner alone, as
 # the sign-off reads it, and of the resolved file with each corner alone
-$(9)/committed_both.tsv: $(2) $(4) $(7) scripts/port_slacks.tcl scripts/sdc_session.tcl
+$(9)/committed_both.tsv: $(2) $(4) $(7) $$(HANDOFF_SDC_COPIES_$(1)) scripts/port_slacks.tcl scripts/sdc_session.tcl
 	mkdir -p $(9)
 	$$(call handoff_sdc_session,scripts/port_slacks.tcl,$$(@:.tsv=.log),$$(HANDOFF_SDC_LAYOUT_$(1)) \
 	  SESSION_CORNERS="slow fast" SDC_FILE=$(7) SLACKS=$$@)
 
-$(9)/committed_slow.tsv $(9)/committed_fast.tsv: $(9)/committed_%.tsv: $(2) $(4) $(7) scripts/port_slacks.tcl \
-  scripts/sdc_session.tcl
+$(9)/committed_slow.tsv $(9)/committed_fast.tsv: $(9)/committed_%.tsv: $(2) $(4) $(7) $$(HANDOFF_SDC_COPIES_$(1)) \
+  scripts/port_slacks.tcl scripts/sdc_session.tcl
 	mkdir -p $(9)
 	$$(call handoff_sdc_session,scripts/port_slacks.tcl,$$(@:.tsv=.log),$$(HANDOFF_SDC_LAYOUT_$(1)) \
 	  SESSION_CORNERS=$$* SDC_FILE=$(7) SLACKS=$$@)
@@ -58,7 +75,7 @@ handoff-sdc-$(1)-alone: $(9)/committed_slow.tsv $(9)/committed_fast.tsv $(9)/che
 handoff-sdc-$(1): $(9)/check.txt
 
 handoff-sdc-$(1)-fails: $(8) $(9)/committed_both.tsv scripts/port_slacks.tcl scripts/compare_port_slacks.py
-	$$(call handoff_sdc_fails,$(1),$(8),$(9),$$(HANDOFF_SDC_LAYOUT_$(1)))
+	$$(call handoff_sdc_fails,$(1),$(8),$(9),$$(HANDOFF_SDC_LAYOUT_$(1)),$(9)/bad)
 endef
 
 # both corners compared, each printed before the result: $(call handoff_sdc_check,NAME,REPORT_DIR)
@@ -73,35 +90,38 @@ define handoff_sdc_check
 	exit $$status
 endef
 
-# The check must fail on a copy of the resolved file whose first reference is moved to the register clock pin of
-# the same clock farthest from it, timed at the slow corner: $(call handoff_sdc_fails,NAME,OUT_SDC,REPORT_DIR,LAYOUT)
+# The check must fail on a copy of the resolved file whose reference is moved to the register clock pin of the
+# same clock farthest from it, timed at the slow corner. VARIABLE names the reference, the file's first if empty:
+# $(call handoff_sdc_fails,NAME,OUT_SDC,REPORT_DIR,LAYOUT,BAD_DIR,VARIABLE)
 define handoff_sdc_fails
-	mkdir -p $(3)/bad
-	read -r name clock pin far offset < <(sed -n 2p $(3)/references.tsv); \
+	mkdir -p $(5)
+	read -r name clock pin far offset < <(awk -F '\t' 'NR > 1 && ("$(6)" == "" || $$1 == "$(6)") { print; exit }' \
+	  $(3)/references.tsv); \
 	test -n "$$far" -a "$$far" != "$$pin"; \
 	NAME=$$name PIN=$$pin FAR=$$far perl -pe 's/\Q$$ENV{PIN}\E/$$ENV{FAR}/ if /^\s*set $$ENV{NAME} \{-clock /' \
-	  $(2) > $(3)/bad/far_reference.sdc; \
-	grep -F -- "$$far" $(3)/bad/far_reference.sdc; \
+	  $(2) > $(5)/far_reference.sdc; \
+	grep -F -- "$$far" $(5)/far_reference.sdc; \
 	echo "$$far is $$offset ps from $$pin"
-	$(call handoff_sdc_session,scripts/port_slacks.tcl,$(3)/bad/resolved_slow.log,$(4) SESSION_CORNERS=slow \
-	  SDC_FILE=$(3)/bad/far_reference.sdc SLACKS=$(3)/bad/resolved_slow.tsv)
-	if python3 scripts/compare_port_slacks.py --label '$(1) far reference' --corner slow \
-	  --tolerance $(HANDOFF_SDC_TOLERANCE) $(3)/committed_both.tsv $(3)/bad/resolved_slow.tsv > $(3)/bad/check.txt; then \
-	  cat $(3)/bad/check.txt; echo "handoff-sdc-$(1)-fails: the check passed a far reference pin"; exit 1; fi
-	grep 'FAIL' $(3)/bad/check.txt
+	$(call handoff_sdc_session,scripts/port_slacks.tcl,$(5)/resolved_slow.log,$(4) SESSION_CORNERS=slow \
+	  SDC_FILE=$(5)/far_reference.sdc SLACKS=$(5)/resolved_slow.tsv)
+	if python3 scripts/compare_port_slacks.py --label '$(1) far $(if $(6),$(6) )reference' --corner slow \
+	  --tolerance $(HANDOFF_SDC_TOLERANCE) $(3)/committed_both.tsv $(5)/resolved_slow.tsv > $(5)/check.txt; then \
+	  cat $(5)/check.txt; echo "$@: the check passed a far reference pin"; exit 1; fi
+	grep 'FAIL' $(5)/check.txt
 endef
 
 # the 1,000 MHz part, or the grade that GRADE names: each level's functional and shift constraints
 HANDOFF_SDC_BANK := $(HANDOFF_SDC)/l2f_bank$(G)
-HANDOFF_SDC_TOP := $(HANDOFF_SDC)/l2f_top$(G)
+HANDOFF_SDC_TOP := $(HANDOFF_SDC)/l2f_top$(G)$(R)
 handoff_sdc_name = $(basename $(notdir $(1)))
 
 $(foreach sdc,$(BANK_SDC) $(BANK_SHIFT_SDC),$(eval $(call resolved_sdc_rules,$(call handoff_sdc_name,$(sdc)), \
-  $(BANK)/6_final.def,$(MACRO_LEFS),$(BANK)/6_final_vias.spef,$(SLOW_LIBS),$(FAST_LIBS),$(sdc), \
+  $(BANK)/6_final.def,$(MACRO_LEFS),$(BANK)/6_final_vias.spef,$(call handoff_sdc_libs,$(SLOW_LIBS)), \
+  $(call handoff_sdc_libs,$(FAST_LIBS)),$(sdc), \
   $(HANDOFF_SDC_BANK)/$(notdir $(sdc)),$(HANDOFF_SDC_BANK)/reports/$(call handoff_sdc_name,$(sdc)))))
 $(foreach sdc,$(TOP_SDC) $(TOP_SHIFT_SDC),$(eval $(call resolved_sdc_rules,$(call handoff_sdc_name,$(sdc)), \
-  $(TOP)/6_final.def,$(TOP_BANK_LEF),$(TOP)/6_final_vias.spef,$(SLOW_LIBS) $(TOP_BANK_LIB), \
-  $(FAST_LIBS) $(TOP_BANK_FAST_LIB),$(sdc),$(HANDOFF_SDC_TOP)/$(notdir $(sdc)), \
+  $(TOP)/6_final.def,$(TOP_BANK_LEF),$(TOP)/6_final_vias.spef,$(call handoff_sdc_libs,$(SLOW_LIBS)) $(TOP_BANK_LIB), \
+  $(call handoff_sdc_libs,$(FAST_LIBS)) $(TOP_BANK_FAST_LIB),$(sdc),$(HANDOFF_SDC_TOP)/$(notdir $(sdc)), \
   $(HANDOFF_SDC_TOP)/reports/$(call handoff_sdc_name,$(sdc)))))
 
 HANDOFF_SDC_NAMES := $(call handoff_sdc_name,$(BANK_SDC) $(BANK_SHIFT_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC))
@@ -120,4 +140,15 @@ handoff-sdc-alone: $(addprefix handoff-sdc-,$(addsuffix -alone,$(HANDOFF_SDC_NAM
 handoff-sdc-check:
 	$(MAKE) --no-print-directory -j2 handoff-sdc
 
-handoff-sdc-fails: $(addprefix handoff-sdc-,$(addsuffix -fails,$(HANDOFF_SDC_NAMES)))
+# the top's functional file once more with its axil_clk reference moved, which the register port is timed from
+HANDOFF_SDC_TOP_NAME := $(call handoff_sdc_name,$(TOP_SDC))
+HANDOFF_SDC_TOP_REPORTS := $(HANDOFF_SDC_TOP)/reports/$(HANDOFF_SDC_TOP_NAME)
+
+.PHONY: handoff-sdc-$(HANDOFF_SDC_TOP_NAME)-register-fails
+handoff-sdc-$(HANDOFF_SDC_TOP_NAME)-register-fails: $(HANDOFF_SDC_TOP)/$(notdir $(TOP_SDC)) \
+  $(HANDOFF_SDC_TOP_REPORTS)/committed_both.tsv scripts/port_slacks.tcl scripts/compare_port_slacks.py
+	$(call handoff_sdc_fails,$(HANDOFF_SDC_TOP_NAME),$(HANDOFF_SDC_TOP)/$(notdir $(TOP_SDC)),$(HANDOFF_SDC_TOP_REPORTS), \
+	  $(HANDOFF_SDC_LAYOUT_$(HANDOFF_SDC_TOP_NAME)),$(HANDOFF_SDC_TOP_REPORTS)/bad_register,register)
+
+handoff-sdc-fails: $(addprefix handoff-sdc-,$(addsuffix -fails,$(HANDOFF_SDC_NAMES))) \
+  handoff-sdc-$(HANDOFF_SDC_TOP_NAME)-register-fails

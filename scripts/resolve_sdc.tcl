@@ -68,8 +68,9 @@ dict for {name clock} $references {
   dict set resolved $name [list -clock $clock -reference_pin $pin]
 
   # The register clock pin of this clock farthest from the reference, for the check's bad case. The arrival is the
-  # latest of both corners, which is enough to find one far away. Pins that the clock reaches only inverted have
-  # no rising arrival (1176 of the bank's 2497 register clock pins in shift mode).
+  # latest of both corners, which is enough to find one far away. A pin without a rising arrival is skipped. The
+  # kit's ICG cells leave their registers so in shift mode, because the timer disables the gate's CLK to GCLK rise
+  # arc when SE is 1, and the sessions read library copies without the condition that does it.
   set reference_arrival [get_property $found arrival_max_rise]
   set far {0 {}}
   foreach register [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
