@@ -21,7 +21,7 @@ endef
 # $(call model_pass,FILE): the verifier must finish in time and find no error
 define model_pass
 	$(call model_build,$(1),$(MODEL_THREADS))
-	@if timeout $(MODEL_TIMEOUT) ./$(1) > $(1).log 2>&1; then :; else \
+	@if timeout $(MODEL_TIMEOUT) $(abspath $(1)) > $(1).log 2>&1; then :; else \
 	  status=$$?; tail -n 60 $(1).log; echo "model: $(notdir $(1)) failed with status $$status"; exit 1; fi
 	@grep -q '^	No error found\.$$' $(1).log || { echo "model: $(notdir $(1)) gave no result"; exit 1; }
 	@echo "model: $(notdir $(1)) passed,$$(grep -A2 '^State Space Explored:' $(1).log | tail -n 1)"
@@ -34,7 +34,7 @@ define model_fail
 	sed -e '$(3)' $(2) > $(MODEL_BUILD)/broken/$(1).m
 	@if cmp -s $(2) $(MODEL_BUILD)/broken/$(1).m; then echo "model: $(1) did not change the model"; exit 1; fi
 	$(call model_build,$(MODEL_BUILD)/broken/$(1),$(MODEL_BROKEN_THREADS))
-	@if timeout $(MODEL_TIMEOUT) ./$(MODEL_BUILD)/broken/$(1) > $(MODEL_BUILD)/broken/$(1).log 2>&1; then \
+	@if timeout $(MODEL_TIMEOUT) $(abspath $(MODEL_BUILD)/broken/$(1)) > $(MODEL_BUILD)/broken/$(1).log 2>&1; then \
 	  echo "model: $(1) found no error"; exit 1; fi
 	@grep -q -F '$(strip $(4))' $(MODEL_BUILD)/broken/$(1).log || { \
 	  tail -n 60 $(MODEL_BUILD)/broken/$(1).log; echo "model: $(1) failed for another reason"; exit 1; }
@@ -113,3 +113,29 @@ model-broken: model
 	$(call model_fail,bank_sector_select,$(MODEL_BUILD)/bank_rmw.m, \
 	  s/bank\[b\].rdata\[sector\] := bank\[b\].memory\[sector\];/bank[b].rdata[sector] := bank[b].memory[1 - sector];/, \
 	  read returns data that differs from the reference)
+
+# revision B's fence model, a patched copy of fence.m
+BUILD ?= build
+MODEL_B_BUILD = $(BUILD)/model_b
+MODEL_B_PATCH := eco/murphi_fence_round_robin.patch
+MODEL_B_FIXED_ORDER = /^ *turn := (winner + 1) % (STREAMS + 1);$$/d
+
+.PHONY: model-b model-b-fails
+
+model-b model-b-fails: MODEL_BUILD = $(MODEL_B_BUILD)
+
+model-b: model-tools
+	mkdir -p $(MODEL_B_BUILD)/model $(MODEL_B_BUILD)/broken
+	cp model/fence.m $(MODEL_B_BUILD)/model/fence.m
+	patch --directory=$(MODEL_B_BUILD) --strip=1 --fuzz=0 --batch --no-backup-if-mismatch --quiet < $(MODEL_B_PATCH)
+	sed -e '/^liveness/,$$d' $(MODEL_B_BUILD)/model/fence.m > $(MODEL_B_BUILD)/fence_b.m
+	$(call model_pass,$(MODEL_B_BUILD)/fence_b)
+	sed -e 's/^  BUDGET: 3;$$/  BUDGET: 2;/' $(MODEL_B_BUILD)/model/fence.m > $(MODEL_B_BUILD)/fence_b_live.m
+	@grep -q '^  BUDGET: 2;$$' $(MODEL_B_BUILD)/fence_b_live.m || { echo "model: fence budget not found"; exit 1; }
+	$(call model_pass,$(MODEL_B_BUILD)/fence_b_live)
+
+# the released order is the rotation with the turn held at stream 0, and must break the bound on the wait
+model-b-fails: model-b
+	$(call model_fail,fence_b_fixed_order,$(MODEL_B_BUILD)/fence_b.m, \
+	  $(MODEL_B_FIXED_ORDER), \
+	  $(MODEL_PORT_WAIT))
