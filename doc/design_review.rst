@@ -147,3 +147,57 @@ test or run that covers it. Test names are the testbench runs of :doc:`verificat
      - moderate
      - Fence status includes "stream disabled or absent at acceptance", stored in the queue entry.
      - runs ``fences`` and ``axil_reset``
+
+Review of the revision B plan
+-----------------------------
+
+Revision B (round-robin fence completion, made as an ECO on each part's released top) was reviewed once by reading,
+against ordinary traffic, limits and mode changes, and against the sign-off rules. The plan was changed as the table
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Stream 1's fence wins a cycle, and the turn then puts a later stream 2 fence ahead of an earlier stream 0
+       fence, which the released completion-order check and the R1 sweep reject on correct revision B RTL.
+     - serious
+     - Revision B's bench replaces those two checks with the order that the patched model predicts; nothing else of
+       the released bench is dropped.
+     - runs ``fences`` and ``fence_rotation`` of revision B's bench; the released bench fails ``fences`` on revision
+       B's RTL (run ``eco-b-01``)
+   * - B2
+     - A fence chosen 4 cycles after it is ready reaches ``cmp_valid`` 3 cycles later still, so a bound of
+       ``STREAMS`` + 1 cycles counted at the port fails on correct RTL.
+     - moderate
+     - The bound is on the choice, within ``STREAMS`` + 1 cycles, so the word reaches the port at most ``STREAMS``
+       cycles later than alone. The bench checks it where the traffic fixes the ready cycle, and the Murphi fence
+       model checks it as an invariant.
+     - bench bound check in every run of revision B, run ``fence_rotation``; ``make model-b`` and
+       ``make model-b-fails`` (:doc:`models`)
+   * - B3
+     - A revision B configuration that includes its part's limits file is not the one that the lock names for it.
+     - moderate
+     - The locked files hold ``l2f_top_b.limits.toml`` and ``l2f_top_1100_b.limits.toml``, equal to their parts'
+       limits, and each configuration includes the file of its own name.
+     - sign-off ``lock`` of ``l2f_top_b`` and ``l2f_top_1100_b`` (run ``signoff-b-01``)
+   * - B4
+     - The ceilings on the ECO's cells and nets, taken from the synthesized change alone, are missed: the router
+       reroutes neighbouring nets, and repair, scan and clock hook-up add cells that the change lacks.
+     - moderate
+     - The ceilings carry a stated allowance (:doc:`eco`), checked against a first trial ECO before they were
+       committed.
+     - run ``eco-b-01``; sign-off ``goals`` of both revision B configurations (run ``signoff-b-01``)
+   * - B5
+     - ``make signoff`` leaves the ECO out, so revision B is never signed off by the command that the requirements
+       name.
+     - serious
+     - ``make signoff`` and ``make signoff-1100`` go on into their part's revision B; ``make signoff-b`` and
+       ``make signoff-1100-b`` run revision B alone on an existing build.
+     - the verdict lines of the release run (``runs/release-1.2.rst``)

@@ -7,6 +7,13 @@ each with a ``SHA256SUMS`` list, and ``make signoff`` builds them on its way. No
 are the same list, from the grade's build, in ``build/handoff/l2f_top_1100/`` and ``build/handoff/l2f_bank_1100/``
 under the same cell and file names.
 
+Revision B of each part (:doc:`eco`) hands off its macro alone, in ``build/handoff/l2f_top_b/`` and
+``build/handoff/l2f_top_1100_b/``, with the same list of files as the macro below, made by the same targets with
+``REV=b`` from the ECO's final layout. Its partition is the released bank of the same grade. Against revision A, the
+views differ in the completion logic's cells and wires, in the netlist's completion order, and in scan chain 23,
+which is three flops longer and inverts (:doc:`integration`, Revision B); the pins, the abstract's outline and
+obstructions, the constraints and the timing models' arcs are those of revision A, with the ECO's timing.
+
 Figures that rest on the SRAM macros' abstract or on their typical-only timing model are estimates: every timing
 arc through an SRAM macro, the power, and the static drop.
 
@@ -52,9 +59,21 @@ own check ``make handoff-sdc`` times every port of the final layout at SS and at
 fails unless the hand-off file gives each port's setup and hold slack within 0.01 ps of the committed file read
 with both corners. On the 1,000 MHz part all four files (both levels, both modes) agreed to 0.0000 ps, and
 ``make handoff-sdc-fails`` shows the check failing on a file whose reference is another register's clock pin.
+``make handoff-sdc-l2f_top-register-fails`` shows it failing on the top's functional file with its ``axil_clk``
+reference moved.
 Read with one corner alone, the committed file picks that corner's own nearest register, and port slacks then
 differ by up to 3.0 ps in the bank (``make handoff-sdc-alone``); a chip timer should load the hand-off files with
 both corners, or read the reference pin as given.
+
+The check's sessions read the kit's SEQ libraries from copies that the rules write to ``build/handoff_sdc/liberty/``
+and never commit. In each copy the ICG cells' ``CLK`` to ``GCLK`` fall arc for ``(ENA) + (!ENA * SE)`` has lost its
+``when`` line, as in the libraries that the sign-off's timer reads. With the kit's files the timer disables the
+cells' unconditional rise arc whenever that condition holds, which it does in shift mode with ``SE`` at 1, and the
+registers behind every clock gate get no active edge. The copy fails unless exactly that line is gone from all ten
+ICG cells of the file. With the copies the shift files were checked again on the 1,000 MHz part's layouts. They
+agree to 0.0000 ps on 1,464 of the bank's ports and 1,875 of the top's, all 96 scan ports included, where the kit's
+libraries left 280 and 376, and their references fall on the same registers as the functional files' references
+(``runs/review-1.1-findings.rst``).
 
 The partition
 -------------

@@ -183,6 +183,26 @@ the same open items apply as below: the sign-off's static drop check at the top 
 VDD with each bank's current drawn at one column, against the own analysis's 1.695%), the sampled design-rule
 windows, and the SRAM macros' estimates.
 
+Revision B
+----------
+
+Release 1.2 holds both parts in revision B, in which fences that are ready in the same cycle complete in turn over
+the streams and the absent-stream slot, so that a ready fence waits at most ``STREAMS`` cycles (:doc:`interface`,
+section "Fences and the completion port"). Revision B of each part is an ECO on that part's released layout
+(:doc:`eco`): its outline, pins, pin order, bumps, banks, clock tree and every released cell's place are those of
+revision A, and its views come from ``make handoff`` in ``build/handoff/l2f_top_b/`` and
+``build/handoff/l2f_top_1100_b/`` under the same cell names. Its partition is the released bank of the same grade
+(``build/handoff/l2f_bank/``, ``build/handoff/l2f_bank_1100/``).
+
+What differs at the pins is the completion order and, in shift mode, one chain. The three new registers join chain
+23, which becomes three flops longer in the top (477 against 474) and changes its polarity: it inverts now, and did
+not in revision A. Every other chain keeps its length and polarity. The outside delays, budgets, latencies and
+clocks are unchanged; the port registers' clock arrival and the power of revision B are in ``runs/signoff-b-01.rst``.
+
+Revision B of the 1,100 MHz part is not signed off: its setup at SS misses by 13.3 ps on three ends from the
+command port to the stream queues' ready registers (``l2f_top_1100_b:slack`` in ``signoff/pending``,
+``runs/eco-b-1100.rst``). A chip that needs revision B's order at 1,100 MHz should take that miss into account.
+
 What stays open
 ---------------
 

@@ -293,7 +293,8 @@ At acceptance, a command is checked in this order, and the first rule that appli
      - Unknown opcode
    * - stream ≥ ``STREAMS``
      - dropped, error 6
-     - completes at once with error status, error 6
+     - completes at once with error status, error 6 (in revision B after a wait of at most ``STREAMS`` cycles
+       while other fences are ready)
      - dropped, error 6
    * - unknown opcode
      -
@@ -328,10 +329,32 @@ line once its macros have written it, so after a completion every line of every 
 the arrays. A tag-pipeline read transferred after the completion's cycle returns that data.
 
 Fences of one stream complete in order. Fences of different streams complete independently. Fences that are ready
-to complete in the same cycle leave one per cycle, lowest stream number first; the absent-stream slot counts as
-stream 8. Because the order is fixed, a ready fence waits for as long as lower streams offer a ready fence in
-every cycle, which can last as long as the crossbar sends nothing but fences on lower streams. A fence at the head
-of a queue holds the descriptors behind it until it completes.
+to complete in the same cycle leave one per cycle. The two revisions of the design choose among them differently,
+and nothing else at the ports differs between them.
+
+.. list-table:: Completion order of fences that are ready in the same cycle
+   :header-rows: 1
+
+   * - Revision
+     - Parts
+     - Order
+   * - A
+     - release 1.1 and earlier, both parts
+     - lowest stream number first; the absent-stream slot counts as stream 8
+   * - B
+     - release 1.2, both parts
+     - in turn: stream 0, 1 and so on to ``STREAMS`` - 1, then the absent-stream slot, then stream 0 again. The
+       first in turn is the entry after the one whose fence completed last, and stream 0 after a core reset.
+
+In revision A the order is fixed, so a ready fence waits for as long as lower streams offer a ready fence in every
+cycle, which can last as long as the crossbar sends nothing but fences on lower streams.
+
+In revision B a fence that is ready to complete is chosen in the cycle in which it becomes ready or at most
+``STREAMS`` cycles later, whatever the other streams offer. Its completion word therefore reaches ``cmp_valid`` at
+most ``STREAMS`` cycles later than it would with no other fence ready. This bound holds for a fence on an absent
+stream too, which the acceptance table lets complete at once: it may wait as long when other fences are ready.
+
+A fence at the head of a queue holds the descriptors behind it until it completes.
 
 .. list-table:: Completion word ``cmp_data``
    :header-rows: 1

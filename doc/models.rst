@@ -238,7 +238,8 @@ Running the models
 ``gcc -std=c11 -O2 -mcx16`` and runs them with 4 threads and a limit of 300 seconds each. It fails when rumur or
 gcc is missing, when a verifier fails or runs out of time, and when a log has no "No error found" line.
 ``model-broken`` runs ``model`` first, then makes each broken copy of the next section in ``build/model/broken/``,
-and fails unless every copy is changed by its edit and fails with its own message.
+and fails unless every copy is changed by its edit and fails with its own message. The targets ``model-b`` and
+``model-b-fails`` run the fence model of revision B, which is described at the end of this chapter.
 
 .. list-table:: Runs of ``make model``, 4 threads
    :header-rows: 1
@@ -421,18 +422,106 @@ with 3 commands per stream.
      - A fill of sector 0 and then a read of sector 0 return the data of sector 1.
      - A write of one sector, then a read of each sector of the line.
 
-Completion order
-----------------
+Completion order in revision A
+------------------------------
 
-The specification lets fences that are ready in the same cycle leave lowest stream first, with the absent-stream
-slot last. A fence that becomes ready while a lower stream has a ready fence in every cycle waits for as long as
-that lasts. The check that a finished fence waits at most one turn of the other sources (``STREAMS`` cycles) fails
-on the rules as specified, in the copy ``fence_port_wait`` of ``model-broken``, which adds only that
-invariant. In the 8-cycle trace, a fence on stream 1 becomes ready as three fences on stream 0 arrive one per
-cycle, and it waits three cycles. With a fence on a lower stream in every cycle the wait has no bound, so "every
-fence eventually completes" holds only while the command port does not carry such a run. An earlier version of
-the model with a rotating order among the ready sources passed the same check with 3 commands per stream.
+Revision A of the specification lets fences that are ready in the same cycle leave lowest stream first, with the
+absent-stream slot last. A fence that becomes ready while a lower stream has a ready fence in every cycle waits for
+as long as that lasts. The check that a finished fence waits at most one turn of the other sources (``STREAMS``
+cycles) fails on the rules as specified, in the copy ``fence_port_wait`` of ``model-broken``, which adds only that
+invariant. In the 8-cycle trace, a fence on stream 1 becomes ready as three fences on stream 0 arrive one per cycle,
+and it waits three cycles. With a fence on a lower stream in every cycle the wait has no bound, so "every fence
+eventually completes" holds only while the command port does not carry such a run. An earlier version of the model
+with a rotating order among the ready sources passed the same check with 3 commands per stream.
 
 The testbench should contain a fence on stream 1 that becomes ready while stream 0 receives a fence in every cycle
 for 20 cycles, and the same with a fence in the absent-stream slot. It should report the wait of the stream-1 and
 slot completions, which is a miss of the bound for as long as the fixed order stands.
+
+Revision B fence model
+----------------------
+
+In revision B the completion port takes fences that are ready in the same cycle one per cycle, in turn over
+stream 0 to ``STREAMS`` - 1 and then the absent-stream slot, after which stream 0 follows again (interface
+specification, section "Fences and the completion port"). The first source in turn is the one after the source
+that completed last, and stream 0 after reset. A ready fence is then chosen within ``STREAMS`` + 1 cycles, whatever
+the other sources do.
+
+``eco/murphi_fence_round_robin.patch`` changes the fence model to this rule. The committed ``model/fence.m`` stays
+the model of revision A, and the patch is applied to a copy. It adds the turn register, which holds the source
+that comes first and is set to stream 0 at reset, as in the RTL. The port scans the ready sources from the turn,
+and a completion moves the turn to the source after the winner (from the slot back to stream 0). Everything else
+is the model of revision A, with the same sizes and checks, except for the changed and added checks below.
+
+.. list-table:: Checks changed or added in revision B
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Property
+     - Kind
+     - Form
+   * - A fence that is ready and not taken by the completion port is passed by a source ahead of it in the turn.
+     - order
+     - assertion
+   * - The wait of every source is at most ``STREAMS`` cycles.
+     - liveness bound
+     - invariant
+   * - Some source waits exactly ``STREAMS`` cycles.
+     - liveness bound
+     - rumur cover
+
+The wait of a source (``waited``) counts the cycles in which its fence or the slot is ready and is not chosen. It
+returns to zero in a cycle in which the source is chosen or has nothing ready, and saturates at ``STREAMS`` + 1. A
+ready fence stays ready until it is chosen, because its stream's count cannot rise while its head is a fence. The
+cover property shows that the bound is reached. Rumur reports an error when a cover property is never met, so the
+run fails on a model in which no fence waits a whole turn.
+
+``make model-b`` copies ``model/fence.m`` into ``build/model_b/model/`` (under the build folder ``BUILD``) and
+applies the patch there with ``patch -p1`` and no fuzz, so a patch that no longer fits the model stops the run.
+It then checks the copy as ``model`` checks revision A, without the liveness property and 3 commands per stream
+(``fence_b``), and with it and 2 commands per stream (``fence_b_live``). ``make model-b-fails`` runs ``model-b``
+and then the copy ``fence_b_fixed_order``, which deletes the line that moves the turn. The turn then stays at
+stream 0, which is the fixed order of revision A. The target fails unless that copy fails on the bound on the wait.
+
+.. list-table:: Runs of ``make model-b model-b-fails`` on 23 December 2026, 4 threads
+   :header-rows: 1
+   :widths: 20 32 14 14 10 10
+
+   * - Run
+     - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``fence_b``
+     - revision B, 3 commands per stream, without the liveness property
+     - 1,947,883
+     - 15,668,176
+     - 67 to 73 s
+     - no error, cover met 527 times
+   * - ``fence_b_live``
+     - revision B, 2 commands per stream, with the liveness property
+     - 84,793
+     - 526,180
+     - 6 to 8 s
+     - no error, cover met 13 times
+   * - ``fence_b_fixed_order``
+     - revision B with the turn held at stream 0
+     - 255,791 to 352,424
+     - 1,153,955 to 1,809,521
+     - 4 to 7 s
+     - bound on the wait fails after 9 cycles
+
+The search of the failing copy stops at the first error, so its figures vary from run to run with 4 threads. In wall
+time ``model-b-fails`` took 1 min 37 s to 1 min 41 s in three runs, ``model-b`` included. With
+``MODEL_BROKEN_THREADS=1`` the fixed order fails after 8 cycles, a shortest trace, with 1,060,749 states and
+7,295,631 rules fired in 112 to 118 s, and ``model-b-fails`` took 3 min 30 s. The trace is like that of
+``fence_port_wait`` in revision A. A one-line fill on stream 1 is granted, a fence follows it, and the count of
+stream 1 returns to zero at the end of cycle 5. Fences on stream 0 are accepted in cycles 5, 6 and 7, and each
+completes in the cycle after it was accepted, ahead of the fence on stream 1, which waits 3 cycles.
+
+The model of revision B leaves out what the model of revision A leaves out. With two streams the turn has three
+places, so the design's sizes up to ``STREAMS`` = 6 (a turn of seven places in a 3-bit register) are not checked.
+The model's port is written as a scan from the turn and not as the two passes of the RTL, so the model shows the
+rule and not that the RTL implements it. Resets are left out as in revision A, so the reset of the turn to stream 0
+is seen only in the start state. The broken copies of ``model-broken`` were not run on the revision B model.

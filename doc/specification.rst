@@ -245,3 +245,29 @@ not counted, and because the write bus needs repeaters along the spine; the four
 about 1,700 synthesized cells each. ``STREAMS`` stays at 4: the macro lands near 100,000 cells between placement
 and the final layout, and two streams more or less would move it by about 5,000 to 7,000 placed cells.
 
+
+Revisions
+---------
+
+Each part exists in two revisions, which differ only in the order in which fences that are ready in the same cycle
+complete (:doc:`interface`, section "Fences and the completion port"). Revision A chooses the lowest stream
+first. Revision B chooses in turn, so that a ready fence waits at most ``STREAMS`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - How it is built
+   * - A
+     - 1.1 and earlier
+     - the committed RTL through the whole flow (``make signoff``, ``make signoff-1100``)
+   * - B
+     - 1.2
+     - an ECO on each part's released routed top, from the patches in ``eco/``; the banks are the released ones
+
+Revision B keeps the turn in a register of ``l2f_fence`` beside the completion register: the index of the entry
+that comes first, reset to stream 0. Each stream queue takes its pop, which now comes later in the cycle, as a
+final select between the count and ready that it would have with and without the pop. The three new flops are scan
+flops on the clock leaf of the completion logic and join one of the top's chains, which becomes three flops longer
+and inverts three more times (:doc:`handoff`). How the change was made, and its size, are in :doc:`eco`.

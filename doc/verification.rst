@@ -478,3 +478,161 @@ Limits
 * ``scan_en`` and ``test_mode`` stay 0 and ``scan_out`` is not checked, because the netlists stitch it.
 * ``STREAMS`` is only tried at its default of 4.
 * The bank partition ``l2f_bank`` is tested here only through the top.
+
+Revision B
+----------
+
+Revision B serves fences that are ready in the same cycle in turn over streams 0 to 3 and then the absent-stream
+slot, starting after the entry that completed last (stream 0 after a core reset), as :doc:`interface` gives it for
+that revision in "Fences and the completion port". A ready fence therefore leaves within 4 cycles (``STREAMS``) of
+the edge at which it would leave alone. The committed bench and model stay as they are. Revision B's model and bench
+are the patches ``eco/model_fence_round_robin.patch`` and ``eco/tb_fence_round_robin.patch``, applied beside the
+RTL patch ``eco/rtl_fence_round_robin.patch`` in a copy of the tree.
+
+The patched model keeps the turn, updates it at every completion and sets it to stream 0 at a core reset. Where the
+traffic fixes the cycle in which a fence becomes ready, the model records the edge at which the fence would complete
+alone. That is the acceptance edge plus 5 for a fence in the absent-stream slot and for one that enters an empty
+queue with no fill of its stream pending, and the edge after the previous fence's completion for a fence queued
+behind fences only. Such fences belong to the model's fence queues, so a core reset forgets them with the queues.
+Three checks then apply to them:
+
+* a fence may not complete before its edge;
+* a fence that completes while another such fence is ready must come before it in turn, and some fence must
+  complete at every edge at which one of them is ready;
+* a fence that has not completed 4 cycles after its edge fails at once (the bound).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check of the released bench
+     - In revision B's bench
+   * - R1 completion-port sweep
+     - Replaced. The sweep of stream 0 against stream 2 and of stream 1 against the absent slot now predicts stream
+       0's (or 1's) completion from the turn: at the offset where both fences are ready in the same cycle it
+       leaves one cycle late exactly when the other entry comes first in turn. Each sweep runs twice, once as
+       released, where the other entry comes first, and once after a lone fence of the other entry, which puts
+       stream 0 or 1 first. Each of the four sweeps must meet once.
+   * - completion order of idle-stream fences
+     - Replaced. The same traffic runs, every one of its fences must have a known ready edge, and the model's turn
+       and bound checks judge them.
+   * - every other check
+     - Kept unchanged.
+
+``+test=fence_rotation`` is added. It first checks the two delays of 5 edges with nothing else ready and a run of
+six fences on one stream. Then a four-line fill holds stream 0's queue until it is full, after which 120 fences of
+stream 0 and 20 each of streams 1 to 3 and of the absent streams are queued, so that stream 0 offers a ready fence
+in every cycle while the other entries hold ready fences. The test prints, per entry, the longest wait past the
+ready edge and fails if stream 0 had no ready fence in some cycle. The same flood is then cut by a core reset and
+run again. Last, a fence of stream 1 leaves the turn at stream 2 before each of 13 core resets, and a stream 2 fill
+and fence meet a stream 1 fence after it: stream 1 must leave first. The test reports every miss and fails at the
+end, so a run shows each fence's wait.
+
+The runs below are those of 2026-12-23, built in Verilator 5.046 from a copy of the tree with the three patches
+(revision B) or with the model and bench patches alone (revision A)::
+
+    patch -p1 < eco/rtl_fence_round_robin.patch
+    patch -p1 < eco/model_fence_round_robin.patch
+    patch -p1 < eco/tb_fence_round_robin.patch
+    verilator --binary --timing -Wno-fatal -j 4 --top l2f_tb -Mdir build/tb/obj -f tb/l2f_tb.f
+    build/tb/obj/Vl2f_tb +test=fence_rotation +period_ns=1.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 16 36
+
+   * - Plusargs, revision B RTL
+     - Result
+     - Edges
+     - Fences held to the bound
+     - Longest wait past the ready edge
+   * - ``+test=workload``
+     - pass
+     - 16,543
+     - 32
+     - 0
+   * - ``+test=random +seed=1``
+     - pass
+     - 12,739
+     - 131
+     - 1
+   * - ``+test=random +seed=2``
+     - pass
+     - 12,567
+     - 128
+     - 1
+   * - ``+test=random +seed=3``
+     - pass
+     - 12,565
+     - 122
+     - 0
+   * - ``+test=fills``
+     - pass
+     - 15,912
+     - 6
+     - 0
+   * - ``+test=fences``
+     - pass
+     - 31,214
+     - 440
+     - 1
+   * - ``+test=errors``
+     - pass
+     - 8,897
+     - 111
+     - 1
+   * - ``+test=core_reset``
+     - pass
+     - 22,137
+     - 24
+     - 0
+   * - ``+test=axil_reset``
+     - pass
+     - 1,827
+     - 14
+     - 0
+   * - ``+test=contention``
+     - pass
+     - 11,472
+     - 0
+     - none tracked
+   * - ``+test=fence_rotation``
+     - pass
+     - 2,954
+     - 364
+     - 4 (stream 0), 1 (streams 1 to 3), 0 (absent slot)
+
+In the ``fences`` run each R1 sweep met at one offset, with stream 2 and the absent slot first in the released
+order and stream 0 and stream 1 first after the lead fence. The ``fences`` run is now 31,214 edges against its limit
+of 40,000. The project's four-state simulator also ran ``+test=fence_rotation`` on revision B with a pass.
+
+On revision A's RTL the patched bench's ``+test=fence_rotation`` fails, which is the expected outcome. Stream 0 is
+served whenever it is ready, so stream 3 and the absent slot wait until its fences run out:
+
+.. code-block:: text
+
+    BENCH FAIL rotation: stream 0 offers a ready fence in every cycle: edge 171: stream 3 fence tag 34, ready from 167, waits at 171, past the bound 4
+    stream 3: 20 fences, longest wait past the ready edge 100 cycles
+    absent-stream slot: 20 fences, longest wait past the ready edge 166 cycles
+    fences held to the turn bound 364, longest wait 166 cycles, 11 over the bound of 4
+    BENCH FAIL 27 failures
+
+Of the 27 failures, 11 are the bound, 14 are completions out of turn and 2 say that stream 0 did not offer a ready
+fence in every cycle. Revision A serves stream 0 faster than the command port refills its queue, so stream 0 had
+no ready fence in 43 cycles of the first flood and 13 of the second, and stream 1 took those cycles. The core-reset
+sweep passes on revision A, where stream 1 comes first in any case.
+
+The released bench on revision B's RTL fails in ``+test=fences`` at its first R1 sweep (edge 10,833), where stream
+0's fence took 41 cycles at offset 34 against 40 elsewhere, and with ``+keep_going`` also in the second sweep, which
+shows that the replaced check depends on the completion order.
+
+On a copy of revision B's RTL whose turn is not reset, ``+test=fence_rotation`` fails in its last section (edge
+1,768), where stream 2's fence leaves before stream 1's, and passes its other sections.
+
+Not checked: a fence behind a fill gets no ready edge, so only its order relative to tracked fences is
+checked, and ``+test=contention`` tracks none. The delay of 5 edges is taken from the design, not from the
+specification. The four-state simulator ran only ``+test=fence_rotation``.
+
+These runs were made before the second RTL patch (``eco/rtl_queue_pop_select.patch``, the queue's pop as a final
+select, whose function is the same) was added. The sign-off runs of revision B (``runs/signoff-b-01.rst``) run this
+bench, its coverage and its mutants on the final revision B RTL with both patches.
