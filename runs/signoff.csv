@@ -55,3 +55,17 @@ l2f_top_1100,setup_slack_ns,0.022354
 l2f_top_1100,synth_cells,29582
 l2f_top_1100,timed_endpoints,59722
 l2f_top_1100,wire_length_um,1.00102e+06
+l2f_top_b,bench_fill_lines_per_kcycle,1000
+l2f_top_b,bench_read_latency_cycles,6
+l2f_top_b,cell_area_um2,8219.14
+l2f_top_b,core_area_um2,134135
+l2f_top_b,die_area_um2,137150
+l2f_top_b,excepted_endpoints,0
+l2f_top_b,exceptions,4
+l2f_top_b,hold_slack_ns,0.013209
+l2f_top_b,period_ns,1
+l2f_top_b,power_mw,239.011
+l2f_top_b,setup_slack_ns,0.032165
+l2f_top_b,synth_cells,29831
+l2f_top_b,timed_endpoints,59734
+l2f_top_b,wire_length_um,1.00744e+06

@@ -12,34 +12,54 @@ four banks of 256 lines. The macro holds four instances of the hardened bank par
 The specification is [doc/specification.rst](doc/specification.rst) with the port and register behaviour in
 [doc/interface.rst](doc/interface.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds two parts of the macro, built from one RTL: the 1,000 MHz part of release 1.0, unchanged, and a
-1,100 MHz speed grade that drops into the same place (same outline, pins, bumps and outside delays). Each part has
-its own constraints, sign-off configurations and build folders; `make signoff` builds and signs off the 1,000 MHz
-part and `make signoff-1100` the grade. The release commit is 0595ed9. Its release run (`runs/release-1.1.rst`),
-`make signoff` and `make signoff-1100` from a clean checkout of that commit in a fresh build folder, rebuilt both
-parts and reproduced the recorded figures of signoff-07 (1,000 MHz, commit 7ed0b79) and signoff-1100-01 (1,100 MHz,
-commit 1d0a900) at every level (the sign-off command's `record` check), with the `lock` check passing at every
-level. The 1,000 MHz part rebuilt to the final DEFs of release 1.0 byte for byte.
+Release 1.2 holds both parts of the macro, the 1,000 MHz part and the 1,100 MHz speed grade, each in two
+revisions. Revision A is release 1.1 as it was: `make signoff` and `make signoff-1100` still rebuild it from the
+committed RTL to its released final DEFs. Revision B changes the order in which fences that are ready in the same
+cycle complete, from lowest stream first to in turn over the streams and the absent-stream slot, so that a ready
+fence waits at most `STREAMS` cycles ([doc/interface.rst](doc/interface.rst), "Fences and the completion port").
+It is made as an ECO on each part's released routed top, with every released cell in place, from the patches in
+`eco/` ([doc/eco.rst](doc/eco.rst)); the banks are the released ones. `make signoff` and `make signoff-1100` go on
+from their part's revision A into its revision B, and `make signoff-b` and `make signoff-1100-b` run revision B
+alone on an existing build.
 
-| Part | Level | Sign-off verdict | What is open |
-|---|---|---|---|
-| 1,000 MHz | `l2f_bank` (bank-31) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
-| 1,000 MHz | `l2f_top` (top-19) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top:ir`) |
-| 1,100 MHz | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
-| 1,100 MHz | `l2f_top_1100` (top-1100-02) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top_1100:ir`) |
+| Part | Revision | Level | Sign-off verdict | What is open |
+|---|---|---|---|---|
+| 1,000 MHz | A | `l2f_bank` (bank-31) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
+| 1,000 MHz | A | `l2f_top` (top-19) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top:ir`) |
+| 1,000 MHz | B | `l2f_top_b` (signoff-b-01) | SIGNOFF OPEN (29 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` only (`l2f_top_b:ir`) |
+| 1,100 MHz | A | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
+| 1,100 MHz | A | `l2f_top_1100` (top-1100-02) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top_1100:ir`) |
+| 1,100 MHz | B | `l2f_top_1100_b` (signoff-b-01) | SIGNOFF OPEN with setup open (see below) | `ir` (`l2f_top_1100_b:ir`) and setup, 13.3 ps short on three ends (`l2f_top_1100_b:slack`) |
 
-Both partitions are signed off; neither macro is, while its `ir` item stays open on a fault of the sign-off
-command (`tool:` rows in `signoff/pending`): the check draws each bank's current at one column of the bank's pins
-and reads 11.65% (1,000 MHz) and 12.77% (1,100 MHz) on VDD against 2.4%. The own analysis `make ir-top`, with each
-bank's current spread along its pins, stands in for it and passes on both parts (VSS, the worse rail: 2.07% and
-2.273%). Every own script passed on both parts: scan shift through all 8 bank and 48 top chains, the four-state reset
+Both partitions are signed off; no macro is, while its `ir` item stays open on a fault of the sign-off command
+(`tool:` rows in `signoff/pending`): the check draws each bank's current at one column of the bank's pins and reads
+11.65% (1,000 MHz) and 12.77% (1,100 MHz) on VDD against 2.4% on the released layouts. The own analysis
+`make ir-top`, with each bank's current spread along its pins, stands in for it on every top. Revision B of the
+grade also misses setup at SS by 13.3 ps from the command port to the stream queues' ready registers, after four
+attempts ([runs/eco-b-1100.rst](runs/eco-b-1100.rst)); it is not signed off and stands with that figure. Revision
+B's ECO figures and own scripts are in [runs/signoff-b-01.rst](runs/signoff-b-01.rst), the ECO's trial in
+[runs/eco-b-01.rst](runs/eco-b-01.rst).
+
+The picture below shows revision B's change on the 1,000 MHz part's released top: the change's cells in red among
+the released ones, over the area that holds nine tenths of them (`make image-eco-top REV=b`).
+
+<img src="doc/images/l2f_top_b_change.png" width="120" alt="revision B's new cells among the released cells of l2f_top">
+
+### Release 1.1
+
+Release 1.1 (commit 0595ed9) holds revision A of both parts, built from one RTL. Its release run
+(`runs/release-1.1.rst`), `make signoff` and `make signoff-1100` from a clean checkout of that commit in a fresh
+build folder, rebuilt both parts and reproduced the recorded figures of signoff-07 (1,000 MHz, commit 7ed0b79) and
+signoff-1100-01 (1,100 MHz, commit 1d0a900) at every level (the sign-off command's `record` check), with the
+`lock` check passing at every level. The 1,000 MHz part rebuilt to the final DEFs of release 1.0 byte for byte.
+Every own script passed on both parts: scan shift through all 8 bank and 48 top chains, the four-state reset
 check, flat timing over both levels at both corners in both modes with every port of the four bank instances
-within its budget, the top's static drop, every target that the sign-off command does not measure, and the top's
-M4 clearance to the banks' wires at their pin edges.
+within its budget, the top's static drop (VSS, the worse rail: 2.07% and 2.273%), every target that the sign-off
+command does not measure, and the top's M4 clearance to the banks' wires at their pin edges.
 
-The picture above is the 1,000 MHz part's routed top (top-19); the grade's (top-1100-02) is
+The picture at the top is the 1,000 MHz part's routed top (top-19); the grade's (top-1100-02) is
 [doc/images/l2f_top_1100_routed.png](doc/images/l2f_top_1100_routed.png), made by `make image-routed-top GRADE=1100`.
 The grade needed no change to the RTL, the layout scripts or their settings: its constraints have the shorter
 periods and, in the partition, the one rebudget of the grade (500 ps on the request's control fields and the
@@ -60,10 +80,19 @@ Known weaknesses, each written down where it stands:
   (`doc/verification.rst`).
 - The hand-off constraints' check compares against the committed files read with both corners loaded. Read one
   corner at a time, as the sign-off reads them, the committed files may name another reference register, which
-  moved port slacks by up to 3.0 ps in the bank. Its bad input moves only the first reference of each file (the
-  core clock's), so a wrong `axil_clk` reference alone has not been shown to fail it. In shift mode the check's
-  timer reaches about half the bank's registers only through the clock's falling edge (1,176 of 2,497 at SS); this
-  was not traced further.
+  moved port slacks by up to 3.0 ps in the bank. Its sessions read copies of the kit's flop libraries without the
+  clock gates' conditional arc, since OpenROAD otherwise passes no rising edge through a gate whose scan enable is
+  held at 1 and left half the bank's registers untimed in shift mode; with the copies the bank's shift case compares
+  1,464 ports and the top's 1,875 (`runs/review-1.1-findings.rst`). It is shown failing on a far `clk` reference
+  and on a far `axil_clk` reference (`make handoff-sdc-fails`).
+- Revision B's ECO takes each changed register's whole cone from the revised netlist, beside the released logic
+  that other registers still read, so it adds about 400 cells for a change whose arbiter alone is far smaller
+  (`doc/eco.rst`).
+- Revision B's directed test on revision A's RTL cannot hold a ready fence on stream 0 in every cycle, since the
+  command port refills stream 0 more slowly than the completion port takes it; the other fences still wait up to
+  166 cycles there (`doc/verification.rst`). The bench holds a fence to the bound only where the traffic fixes the
+  cycle in which it becomes ready, so the `contention` run checks none. The Murphi model of revision B is checked
+  with two streams.
 - The grade's top stands at 2.273% of static drop on VSS against 2.4% in the own analysis, and its SLVT share is
   0.9%: the grade closed without the faster cells, which remain the first reserve for a later speed-up.
 
