@@ -1,6 +1,6 @@
 # ---- revision B: copies of the RTL, bench and models with the patches in eco/ applied, one for each grade, so that
-# both parts can be built side by side. The committed files stay as
-# released, so the released parts rebuild as they were.
+# both parts can be built side by side. The committed files stay as released, so the released parts rebuild as they
+# were.
 ECO_SRC := $(BUILD)/eco_src$(G)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/* model/*.sv model/*.m))

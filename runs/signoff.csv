@@ -55,6 +55,20 @@ l2f_top_1100,setup_slack_ns,0.022354
 l2f_top_1100,synth_cells,29582
 l2f_top_1100,timed_endpoints,59722
 l2f_top_1100,wire_length_um,1.00102e+06
+l2f_top_1100_b,bench_fill_lines_per_kcycle,1000
+l2f_top_1100_b,bench_read_latency_cycles,6
+l2f_top_1100_b,cell_area_um2,8115.48
+l2f_top_1100_b,core_area_um2,134135
+l2f_top_1100_b,die_area_um2,137150
+l2f_top_1100_b,excepted_endpoints,0
+l2f_top_1100_b,exceptions,4
+l2f_top_1100_b,hold_slack_ns,0.01381
+l2f_top_1100_b,period_ns,0.909
+l2f_top_1100_b,power_mw,261.36
+l2f_top_1100_b,setup_slack_ns,-0.013397
+l2f_top_1100_b,synth_cells,29470
+l2f_top_1100_b,timed_endpoints,59734
+l2f_top_1100_b,wire_length_um,1.00543e+06
 l2f_top_b,bench_fill_lines_per_kcycle,1000
 l2f_top_b,bench_read_latency_cycles,6
 l2f_top_b,cell_area_um2,8219.14
