@@ -87,3 +87,6 @@ top-1100-02,l2f_top,final on bank-1100-02's views,21.6,0,13.8,-,-,-,52659,1d0a90
 flat-1100-02,both,flat timing of top-1100-02 with bank-1100-02 (every bank port within the grade's budgets),20.4,0,13.8,-,-,-,-,1d0a900
 signoff-1100-01,both,grade sign-off (bank PASS; top fails on the ir fault alone; targets stopped on the settings file),22.4,0,13.8,-,0,8078,52659,1d0a900
 release-1.1,both,release run: make signoff and make signoff-1100 from a clean checkout in an empty folder (record and lock pass at all four levels; banks PASS; tops OPEN on ir alone),27.3/22.4,0,13.2/13.8,-,0,-,-,0595ed9
+eco-b-01,l2f_top,revision B trial ECO on top-19 (frozen check and a sign-off stopped in drc; parasitics lost to unescaped register names),16.5,0,13.4,-,-,-,-,107b97f
+eco-b-1100,l2f_top,revision B ECO on top-1100-02: four attempts at setup on the queues' ready registers (best shown),-13.3,-0.023,13.8,-,-,-,53035,107b97f
+signoff-b-01,l2f_top,revision B sign-off (1000 MHz: OPEN on ir alone; 1100 MHz: OPEN on ir and setup),32.2/-13.3,0/-0.023,13.2/13.8,-,0,8219.1/8115.5,53601/53035,dd87bce

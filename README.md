@@ -31,7 +31,7 @@ alone on an existing build.
 | 1,000 MHz | B | `l2f_top_b` (signoff-b-01) | SIGNOFF OPEN (29 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` only (`l2f_top_b:ir`) |
 | 1,100 MHz | A | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
 | 1,100 MHz | A | `l2f_top_1100` (top-1100-02) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top_1100:ir`) |
-| 1,100 MHz | B | `l2f_top_1100_b` (signoff-b-01) | SIGNOFF OPEN with setup open (see below) | `ir` (`l2f_top_1100_b:ir`) and setup, 13.3 ps short on three ends (`l2f_top_1100_b:slack`) |
+| 1,100 MHz | B | `l2f_top_1100_b` (signoff-b-01) | SIGNOFF OPEN (28 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` (`l2f_top_1100_b:ir`) and setup, 13.3 ps short on three ends (`l2f_top_1100_b:slack`) |
 
 Both partitions are signed off; no macro is, while its `ir` item stays open on a fault of the sign-off command
 (`tool:` rows in `signoff/pending`): the check draws each bank's current at one column of the bank's pins and reads
@@ -133,6 +133,29 @@ macro, power, static drop) are estimates.
 | Scan | every chain shifts | 8 bank and 48 top chains | 8 bank and 48 top chains | `make scan-sim` |
 | Partition outline, locked | die at most 24,330.2 um² | 24,330.2 um² | 24,330.2 um² | sign-off `goals` (bank) |
 
+### Revision B
+
+Figures of revision B from signoff-b-01 (recorded at commits d140b1d and dd87bce, `runs/signoff-b-01.rst`): the
+sign-off command on each part's revision B top and the own scripts with `REV=b`. Every target not listed here is measured on the same
+released bank and the same outline, pins, grid and clock tree, as in the table above.
+
+| Target | Specification | 1,000 MHz part, revision B | 1,100 MHz grade, revision B | Source |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz; 1,100 MHz for the grade | met: setup +32.2 ps (top, SS) | **missed**: setup -13.3 ps on 3 ends, `cmd_data[4]` to `u_fill.queue[1].u_queue.ready_reg` | sign-off `slack` |
+| Hold at SS and FF | 8 ps uncertainty | met: +13.2 ps | met: +13.8 ps | sign-off `slack` |
+| Flat timing, both levels | closes at both corners | met: setup +30.7 ps SS, hold +13.2 ps FF, every bank port within its budget | setup -15.4 ps SS on the same ends, hold +13.8 ps FF, every bank port within its budget | `make flat REV=b` |
+| Port registers' clock | within 30 ps of the mean | 17.3 ps (SS), 14.9 ps (FF) | 17.7 ps (SS), 12.7 ps (FF) | `make targets REV=b` |
+| Completion bound | a ready fence chosen within `STREAMS` + 1 cycles | held in every run of revision B's bench, longest wait 4 cycles in `fence_rotation`; Murphi invariant holds | the same bench and model | bench, `make model-b` |
+| Read latency, contiguous fill | at most 7 cycles; 1 line per cycle | 6; 1,000 lines per 1,000 cycles | 6; 1,000 lines per 1,000 cycles | bench |
+| Static drop, top | 2.4% | 2.074% on VSS (own analysis); the sign-off's check reads 11.65% (`tool:`) | 2.273% on VSS (own analysis); the sign-off's check reads 12.77% (`tool:`) | `make ir-top REV=b`, sign-off `ir` |
+| SLVT share | at most 25% | 0.3% (top) | 1.3% (top) | `make targets REV=b` |
+| Power | 3.5 mW a macro at 1.0 GHz, 3.85 mW at 1.1 GHz | 239.01 mW at TT | 261.36 mW at TT | sign-off `power` |
+| Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; all mutants caught | 100% lines and branches; all mutants caught | sign-off `coverage`, `mutants` |
+| ECO: start cells moved, resized | none | 0, 0 | 0, 0 | sign-off `frozen` |
+| ECO: cells added, removed, nets rerouted | at most 814 / 163 / 1,520 (1,000 MHz), 830 / 190 / 1,536 (grade) | 427 / 163 / 1,069 | 566 / 190 / 1,253 | sign-off `frozen`, `goals` |
+| Equivalence | the ECO'd netlist equals the resynthesized revision B | `equiv` and `rtl` pass | `equiv` and `rtl` pass | sign-off |
+| Scan | every chain shifts | 48 top chains; chain 23 now 477 flops and inverting | the same | `make scan-sim REV=b` |
+
 ## Hand-off
 
 `make handoff` (also part of `make signoff`) builds the views below into `build/handoff/`, each folder with a
@@ -145,6 +168,7 @@ insertion delay, resets, port budgets, scan, power, and what stays open).
 | `build/handoff/l2f_top/` | the hard macro: `l2f_top.gds` with the banks merged, abstract `l2f_top.lef` with the M9 supply straps as pins, `l2f_top_ss.lib`, `l2f_top_ff.lib`, `l2f_top_tt.lib` (one session a corner, no driving cell), `l2f_top.v`, `l2f_top.spef`, `l2f_top.sdc` and `l2f_top_shift.sdc` |
 | `build/handoff/l2f_bank/` | the partition: `l2f_bank.gds`, abstract `l2f_bank.lef` with the reserved M6 tracks free, Liberty at SS, FF and TT, `l2f_bank.v`, `l2f_bank.spef`, and its constraints with the final budget, `l2f_bank.sdc` and `l2f_bank_shift.sdc` |
 | `build/handoff/l2f_top_1100/`, `build/handoff/l2f_bank_1100/` | the same views of the 1,100 MHz grade, under the same names |
+| `build/handoff/l2f_top_b/`, `build/handoff/l2f_top_1100_b/` | revision B's macro of each part, the same views under the same names; its bank is the released one of the same part |
 
 The hand-off constraints are the committed ones written out on the final layout, with each port budget's reference
 (the mean clock arrival at the port registers, which the committed files take from the sign-off command's
@@ -161,7 +185,8 @@ The test command, which CI (`.ci/run`) calls, is
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, the bank's flow through
+It runs the sign-off command's lock, design, bench and mutant checks on both levels and the lock, design and bench
+checks of revision B (with the patches applied first), the bank's flow through
 placement with its stage checks, the equivalence proof of the placed netlist, the early sign-off of both levels,
 the floorplan check and the M4 clearance check on its stand-in cases. Other targets:
 
@@ -172,15 +197,16 @@ the floorplan check and the M4 clearance check on its stand-in cases. Other targ
 | `make signoff` | every level to GDS and the hand-off folder, then the sign-off command on the bank and on the top, comparing their figures with `runs/signoff.csv`, then the own scripts |
 | `make signoff-record` | the same, renewing `runs/signoff.csv`; run only after a change that moves the figures, and committed with its reason |
 | `make signoff-1100`, `make signoff-1100-record` | the same for the 1,100 MHz grade, in its own build folders; any other target builds the grade with `GRADE=1100` |
-| `make handoff` | the hand-off views of both parts under `build/handoff/` |
+| `make signoff-b`, `make signoff-1100-b` | revision B alone, on an existing build of the released part: the ECO on the released top, its views and hand-off folder, the sign-off command on the revision B top and the own scripts; any other target builds revision B with `REV=b` (`make eco-src` applies the patches in `eco/` to copies) |
+| `make handoff` | the hand-off views of both parts in both revisions under `build/handoff/` |
 | `make scan-sim xcheck flat ir-top targets strip-clearance handoff-sdc` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges, the hand-off constraints' port slacks against the committed constraints'; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
-| `make model` | the Murphi models of the fence protocol and the bank pipeline (outside CI; needs rumur) |
+| `make model`, `make model-b`, `make model-b-fails` | the Murphi models of the fence protocol and the bank pipeline, revision B's fence model, and that model failing with the released order (outside CI; needs rumur) |
 
 `build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and
 builds repeat exactly from any checkout and build folder: four builds in two checkouts and four folders gave the
 same netlists, DEFs, views and SPEF at every stage (`runs/repeat-01.rst`), and the release run rebuilt both levels
 from an empty folder to the recorded figures. The tools the project needs are the sign-off command `signoff`,
-the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, ngspice, KLayout and Python 3 with numpy, and
+the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator, ngspice, KLayout, Python 3 with numpy, GNU patch, rumur for the models, and
 the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs.
 
@@ -196,5 +222,6 @@ which also gives their versions and the step each one runs.
 | `signoff/`, `designs/` | the sign-off configuration of each level, the locked limits, and the open items |
 | `doc/` | specification, interface, floorplans, constraints, verification plan, models, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | revision B's changes to the RTL, the bench and the models, as patches that make applies to copies |
 | `tools/` | everything that names the project's own tools |
 | `tests/cases/` | test inputs written for the project |
