@@ -122,8 +122,8 @@ Own scripts on revision B
      - PASS
      - PASS
    * - ``handoff-sdc-check`` (the top's two files)
-     - HSDC_B
-     - HSDC_G
+     - not finished in the working build: stopped to leave the machine to the release run, which runs it (``runs/release-1.2.rst``)
+     - the same
 
 The mutant runs drew three mutants in the new completion choice of ``l2f_fence`` and one in the queue's select on
 the grade, and the bench caught each: ``!found`` inverted in the choice (by ``axil_reset``), ``found`` stuck at 1
@@ -134,5 +134,6 @@ is 100% of lines (601) and branches (264).
 In chain 6 (1,000 MHz) and chain 18 (1,100 MHz) the repair put an inverter pair on a scan path, which adds two
 inversions and leaves the chains' polarity as it was.
 
-Not run on revision B in the working build: the ``-fails`` targets of the own scripts. The bank's own scripts
+Not run on revision B in the working build: the ``-fails`` targets of the own scripts, and the hand-off constraints'
+check to its end. The bank's own scripts
 were not run again; revision B's bank is the released one.
