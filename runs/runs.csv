@@ -90,3 +90,4 @@ release-1.1,both,release run: make signoff and make signoff-1100 from a clean ch
 eco-b-01,l2f_top,revision B trial ECO on top-19 (frozen check and a sign-off stopped in drc; parasitics lost to unescaped register names),16.5,0,13.4,-,-,-,-,107b97f
 eco-b-1100,l2f_top,revision B ECO on top-1100-02: four attempts at setup on the queues' ready registers (best shown),-13.3,-0.023,13.8,-,-,-,53035,107b97f
 signoff-b-01,l2f_top,revision B sign-off (1000 MHz: OPEN on ir alone; 1100 MHz: OPEN on ir and setup),32.2/-13.3,0/-0.023,13.2/13.8,-,0,8219.1/8115.5,53601/53035,dd87bce
+release-1.2,both,release run of both parts in both revisions from a clean checkout (revision A: record and lock pass at all four levels, final DEFs equal release 1.1's; l2f_top_b OPEN on ir with record passing; l2f_top_1100_b FAIL on record for want of its rows in d140b1d; open on ir and setup),27.3/22.4/32.2/-13.3,0/0/0/-0.023,13.2/13.8/13.2/13.8,-,0,-,-,d140b1d

@@ -42,6 +42,13 @@ attempts ([runs/eco-b-1100.rst](runs/eco-b-1100.rst)); it is not signed off and 
 B's ECO figures and own scripts are in [runs/signoff-b-01.rst](runs/signoff-b-01.rst), the ECO's trial in
 [runs/eco-b-01.rst](runs/eco-b-01.rst).
 
+The release run of 1.2 (`runs/release-1.2.rst`), `make signoff` and `make signoff-1100` side by side from a clean
+checkout of commit d140b1d in an empty build folder beside the locked files, rebuilt revision A of both parts to
+release 1.1's final DEFs byte for byte with the same verdicts and `record` passing at all four levels, and revision
+B of both parts to the final DEFs of signoff-b-01. `l2f_top_b` reproduced its record and is open on `ir` alone,
+with every own script passing. `l2f_top_1100_b` gave the figures of signoff-b-01 but failed `record`, since its rows
+were committed (dd87bce) after that run began; its own scripts stopped at `flat`, which fails on the same setup miss.
+
 The picture below shows revision B's change on the 1,000 MHz part's released top: the change's cells in red among
 the released ones, over the area that holds nine tenths of them (`make image-eco-top REV=b`).
 
