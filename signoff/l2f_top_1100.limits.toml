@@ -81,6 +81,11 @@ load_ff = 10
 figure = "bench_fill_lines_per_kcycle"
 min = 1000
 
+# one 128-byte line per cycle across the rows of a descriptor, one-line rows in consecutive lines
+[[goal]]
+figure = "bench_row_fill_lines_per_kcycle"
+min = 1000
+
 # uncontended read, top input register to top output register
 [[goal]]
 figure = "bench_read_latency_cycles"

@@ -1159,7 +1159,11 @@ module l2f_tb;
     int shapes[$];
     l2f_command_item items[$];
     l2f_command_item fence;
+    l2f_command_item rows;
     bit [31:0] value;
+    longint t_short;
+    longint t_long;
+    int rate;
 
     enable_streams(8'h0F);
 
@@ -1280,6 +1284,26 @@ module l2f_tb;
     fence_all();
     settle();
     sweep(500, 4);
+    section_end();
+
+    // one-line rows in consecutive lines, so every bank is free for each line, timed like the memsets of the
+    // fill-rate figure; the sign-off's goal judges the figure
+    section("row fill rate, 2D fills of 32 and 416 one-line rows from line 0");
+    quiet_gap();
+    rows = command(l2f_descriptor::fill(0, next_tag(), random.bits128(), 16, 0, 128, 32, 1, 128));
+    fence = command(l2f_descriptor::fence(0, next_tag()));
+    wait_fence(fence);
+    t_short = fence.fence.completed - rows.accepted;
+    quiet_gap();
+    rows = command(l2f_descriptor::fill(0, next_tag(), random.bits128(), 16, 0, 128, 416, 1, 128));
+    fence = command(l2f_descriptor::fence(0, next_tag()));
+    wait_fence(fence);
+    t_long = fence.fence.completed - rows.accepted;
+    quiet_gap();
+    rate = (t_long > t_short) ? int'((384000 + (t_long - t_short) / 2) / (t_long - t_short)) : 0;
+    $display("row fill timing: 32 rows %0d cycles, 416 rows %0d cycles", t_short, t_long);
+    $display("FIGURE row_fill_lines_per_kcycle %0d", rate);
+    sweep(0, 416);
     section_end();
   endtask
 
