@@ -296,6 +296,7 @@ include model/model.mk
 synth: synth-bank $(TOP_SYNTH_TARGETS)
 place: place-bank $(TOP_PLACE_TARGETS)
 include test.mk
+include unit.mk
 include signoff_own.mk
 include flat.mk
 include signoff.mk

@@ -262,9 +262,9 @@ of the descriptor is stopped: no line of that row or any later row is written, t
 and the stop is reported as error 5 (footprint) on the descriptor's stream.
 
 One line generator serves all streams. It expands one descriptor at a time to its end, and takes the next
-descriptor from the streams whose queue head is a fill, in round-robin order. A contiguous fill (Y and Z counts of
-one) is expanded at one line per cycle while the bank scheduler grants every line. Between rows and between
-descriptors the generator may leave idle cycles.
+descriptor from the streams whose queue head is a fill, in round-robin order. A fill is expanded at one line per
+cycle, across its rows and planes, while the bank scheduler grants every line. Between descriptors the generator
+may leave idle cycles.
 
 Streams and the command port
 ----------------------------

@@ -321,11 +321,28 @@ edge that accepts the memset to the edge at which its fence's completion is seen
 figure is 768,000 divided by the difference of the two times, rounded. A contiguous fill is specified at one line
 per cycle, so the run fails below 1,000.
 
+``FIGURE row_fill_lines_per_kcycle`` comes from two 2D fills on stream 0 from address 0 with X = 128 and a Y
+stride of 128, so that each row is one whole line and the rows lie in consecutive lines, of 32 and of 416 rows.
+They are timed as the memsets above, and the figure is 384,000 divided by the difference of the two times, rounded.
+The goal is 1,000, one line per cycle across rows.
+
 ``FIGURE read_latency_cycles`` is the largest latency among the uncontended reads of the workload run: 16 reads
 with 10 idle cycles between them, 32 back-to-back reads over all banks, and the reads that check the lines written
 before them. The latency is counted from the edge that transfers the read, which loads the top's input register,
 to the edge that loads its sector into the top's output register, that is, the edge before the cycle with
 ``rr_valid`` high. The specification requires exactly 6.
+
+Line generator
+--------------
+
+``tests/cases/line_gen_rate.sv`` drives ``l2f_line_gen`` alone, with ``line_space`` held high, and checks each
+line's address, mask, partial flag, stream and data bytes against a list built from the row formula of
+:doc:`interface` (Fill expansion). From a descriptor's first line to its last, a line must be written in every
+cycle, across rows and planes. Its cases are rows of one, two and half a line, ragged and overlapping rows, planes
+of one row, a footprint stop at the first, a later and a plane's row, memsets, value lengths of 3, 7 and 12, and one
+run with ``line_space`` drawn at random, where gaps are counted but not judged. ``make line-gen-rate`` runs it and
+``make line-gen-rate-fails`` shows it failing when one line is taken out of its list. On the line generator of
+release 1.2 it fails 11 of its 15 cases, with one cycle without a line at each change of row or plane.
 
 Mutants
 -------

@@ -155,6 +155,15 @@ module l2f_line_gen (
     end
   end
 
+  // line position within the row, loaded from the row registers
+  reg [9:0] line;
+  reg [9:0] last_line;
+  reg [6:0] start_byte;
+  reg [6:0] end_byte;
+  reg [3:0] phase;
+  reg       first_of_row;
+  reg       last_of_row;
+
   // row and plane starts, each with its (start mod 128) mod length
   reg [17:0] row_start;
   reg [3:0]  row_phase;
@@ -166,30 +175,8 @@ module l2f_line_gen (
   reg [11:0] planes_left;
   reg        last_row;
 
-  // next row and plane, worked out in the cycle after each update, which never holds a step
-  // each sum is split at bit 9 with both upper halves kept, so the step itself only picks registers
-  reg [9:0]  next_row_start_low;
-  reg [8:0]  next_row_start_high;
-  reg [8:0]  next_row_start_high_carried;
-  reg [9:0]  next_row_end_low;
-  reg [9:0]  next_row_end_high;
-  reg [9:0]  next_row_end_high_carried;
-  reg [9:0]  next_plane_start_low;
-  reg [8:0]  next_plane_start_high;
-  reg [8:0]  next_plane_start_high_carried;
-  reg [9:0]  next_plane_end_low;
-  reg [9:0]  next_plane_end_high;
-  reg [9:0]  next_plane_end_high_carried;
-  reg        next_row_wrap;
-  reg [3:0]  next_row_phase_plain;
-  reg [3:0]  next_row_phase_wrap;
-  reg        next_plane_wrap;
-  reg [3:0]  next_plane_phase_plain;
-  reg [3:0]  next_plane_phase_wrap;
-  reg        more_rows_in_plane;
-  reg        more_planes;
-
-  // the first row's end comes through the row start's sums while building
+  // next row and plane, from the registers of the row that the line position loads next, so that a row can follow
+  // the previous row's last line in the next cycle
   reg        end_setup;
 
   always @(posedge clk) begin
@@ -197,46 +184,28 @@ module l2f_line_gen (
   end
 
   wire [16:0] row_step = end_setup ? x_last : y_stride;
+  wire [17:0] next_row_start = row_start + {1'b0, row_step};
+  wire [18:0] next_row_end = row_end + {2'b0, y_stride};
+  wire [17:0] next_plane_start = plane_start + {1'b0, z_stride};
+  wire [18:0] next_plane_end = plane_end + {2'b0, z_stride};
 
-  always @(posedge clk) begin
-    next_row_start_low <= {1'b0, row_start[8:0]} + {1'b0, row_step[8:0]};
-    next_row_start_high <= row_start[17:9] + {1'b0, row_step[16:9]};
-    next_row_start_high_carried <= row_start[17:9] + {1'b0, row_step[16:9]} + 9'd1;
-    next_row_end_low <= {1'b0, row_end[8:0]} + {1'b0, y_stride[8:0]};
-    next_row_end_high <= row_end[18:9] + {2'b0, y_stride[16:9]};
-    next_row_end_high_carried <= row_end[18:9] + {2'b0, y_stride[16:9]} + 10'd1;
-    next_plane_start_low <= {1'b0, plane_start[8:0]} + {1'b0, z_stride[8:0]};
-    next_plane_start_high <= plane_start[17:9] + {1'b0, z_stride[16:9]};
-    next_plane_start_high_carried <= plane_start[17:9] + {1'b0, z_stride[16:9]} + 9'd1;
-    next_plane_end_low <= {1'b0, plane_end[8:0]} + {1'b0, z_stride[8:0]};
-    next_plane_end_high <= plane_end[18:9] + {2'b0, z_stride[16:9]};
-    next_plane_end_high_carried <= plane_end[18:9] + {2'b0, z_stride[16:9]} + 10'd1;
-  end
-
-  always @(posedge clk) begin
-    next_row_wrap <= row_start[6:0] > ~y_stride[6:0];
-    next_row_phase_plain <= phase_add(row_phase, y_remainder[3:0], length);
-    next_row_phase_wrap <= phase_add(row_phase, y_wrap_step, length);
-    next_plane_wrap <= plane_start[6:0] > ~z_stride[6:0];
-    next_plane_phase_plain <= phase_add(plane_phase, z_remainder[3:0], length);
-    next_plane_phase_wrap <= phase_add(plane_phase, z_wrap_step, length);
-    more_rows_in_plane <= rows_left != 12'd1;
-    more_planes <= planes_left != 12'd1;
-  end
-
-  wire [8:0]  row_start_high = next_row_start_low[9] ? next_row_start_high_carried : next_row_start_high;
-  wire [9:0]  row_end_high = next_row_end_low[9] ? next_row_end_high_carried : next_row_end_high;
-  wire [8:0]  plane_start_high = next_plane_start_low[9] ? next_plane_start_high_carried : next_plane_start_high;
-  wire [9:0]  plane_end_high = next_plane_end_low[9] ? next_plane_end_high_carried : next_plane_end_high;
-  wire [17:0] next_row_start = {row_start_high, next_row_start_low[8:0]};
-  wire [18:0] next_row_end = {row_end_high, next_row_end_low[8:0]};
-  wire [17:0] next_plane_start = {plane_start_high, next_plane_start_low[8:0]};
-  wire [18:0] next_plane_end = {plane_end_high, next_plane_end_low[8:0]};
+  wire        next_row_wrap = row_start[6:0] > ~y_stride[6:0];
+  wire [3:0]  next_row_phase_plain = phase_add(row_phase, y_remainder[3:0], length);
+  wire [3:0]  next_row_phase_wrap = phase_add(row_phase, y_wrap_step, length);
   wire [3:0]  next_row_phase = next_row_wrap ? next_row_phase_wrap : next_row_phase_plain;
+  wire        next_plane_wrap = plane_start[6:0] > ~z_stride[6:0];
+  wire [3:0]  next_plane_phase_plain = phase_add(plane_phase, z_remainder[3:0], length);
+  wire [3:0]  next_plane_phase_wrap = phase_add(plane_phase, z_wrap_step, length);
   wire [3:0]  next_plane_phase = next_plane_wrap ? next_plane_phase_wrap : next_plane_phase_plain;
+  wire        more_rows_in_plane = rows_left != 12'd1;
+  wire        more_planes = planes_left != 12'd1;
 
   // footprint check, the row's last byte kept beside its start
   wire row_fits = row_end[18:17] == 2'b00;
+
+  // a row that fits follows the previous row's last line at once; the first row and a stop take STATE_ROW
+  wire row_chain = line_write & last_of_row & ~last_row & row_fits;
+  wire row_load = row_setup | row_chain;
 
   always @(posedge clk) begin
     if (start) begin
@@ -252,7 +221,7 @@ module l2f_line_gen (
       row_phase <= address_remainder[3:0];
       plane_phase <= address_remainder[3:0];
     end
-    else if (row_setup) begin
+    else if (row_load) begin
       if (more_rows_in_plane) begin
         row_start <= next_row_start;
         row_end <= next_row_end;
@@ -276,20 +245,12 @@ module l2f_line_gen (
   end
 
   // line position within the row
-  reg [9:0] line;
-  reg [9:0] last_line;
-  reg [6:0] start_byte;
-  reg [6:0] end_byte;
-  reg [3:0] phase;
-  reg       first_of_row;
-  reg       last_of_row;
-
   wire [9:0] next_line = line + 10'd1;
   wire [3:0] next_phase = phase_add(phase, line_step, length);
   wire [3:0] row_first_phase = (row_phase == 4'd0) ? 4'd0 : (length[3:0] - row_phase);
 
   always @(posedge clk) begin
-    if (row_setup) begin
+    if (row_load) begin
       line <= row_start[16:7];
       last_line <= row_end[16:7];
       start_byte <= row_start[6:0];
@@ -342,7 +303,7 @@ module l2f_line_gen (
           state <= row_fits ? STATE_LINES : STATE_IDLE;
         end
         default: begin
-          if (line_write & last_of_row)
+          if (line_write & last_of_row & (last_row | ~row_fits))
             state <= last_row ? STATE_IDLE : STATE_ROW;
         end
       endcase
