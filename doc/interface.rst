@@ -278,9 +278,12 @@ each stream-field value *s*:
 
 The crossbar must present a command only with ``cmd_ready`` of its stream high, and keep ``cmd_valid`` and
 ``cmd_data`` stable until the transfer. A command is transferred at an edge at which ``cmd_valid`` and
-``cmd_ready[stream]`` are both high. ``cmd_ready`` is a function of registers only (each bit is a queue's ready register gated by the
-reset-release register) and never depends on ``cmd_valid`` or ``cmd_data`` in the same cycle. A full queue lowers only its own stream's bit, so other streams are not blocked. When a queue has room and
-the unit is out of reset, its ready bit rises within 4 cycles.
+``cmd_ready[stream]`` are both high. ``cmd_ready`` is a function of registers only (each bit is a queue's ready
+register gated by the reset-release register) and never depends on ``cmd_valid`` or ``cmd_data`` in the same cycle.
+A full queue lowers only its own stream's bit, so other streams are not blocked. When a queue has room and the unit
+is out of reset, its ready bit rises within 4 cycles. A fill leaves its queue when the line generator starts it. A
+fence leaves its queue, or the absent-stream slot, when it is chosen to complete, so that ready bit can rise two
+cycles before the fence's completion word is on ``cmp_valid``.
 
 At acceptance, a command is checked in this order, and the first rule that applies decides:
 
@@ -317,8 +320,9 @@ At acceptance, a command is checked in this order, and the first rule that appli
      - queued
      -
 
-A fence is never dropped, so its requester always gets a completion. Whether a stream is enabled is sampled at
-acceptance only; disabling a stream does not stop descriptors that are already queued.
+A fence is never dropped at acceptance, so its requester gets a completion unless a core reset discards it. Whether
+a stream is enabled is sampled at acceptance only; disabling a stream does not stop descriptors that are already
+queued.
 
 Fences and the completion port
 ------------------------------
@@ -326,7 +330,8 @@ Fences and the completion port
 A fence completes when it is at the head of its stream's queue, no earlier descriptor of its stream is still being
 expanded, and every line that those descriptors produced has been acknowledged by its bank. A bank acknowledges a
 line once its macros have written it, so after a completion every line of every earlier fill of that stream is in
-the arrays. A tag-pipeline read transferred after the completion's cycle returns that data.
+the arrays. A tag-pipeline read transferred at the edge that ends the completion's cycle, or later, returns that
+data.
 
 Fences of one stream complete in order. Fences of different streams complete independently. Fences that are ready
 to complete in the same cycle leave one per cycle. The two revisions of the design choose among them differently,
@@ -353,6 +358,11 @@ In revision B a fence that is ready to complete is chosen in the cycle in which 
 ``STREAMS`` cycles later, whatever the other streams offer. Its completion word therefore reaches ``cmp_valid`` at
 most ``STREAMS`` cycles later than it would with no other fence ready. This bound holds for a fence on an absent
 stream too, which the acceptance table lets complete at once: it may wait as long when other fences are ready.
+
+With no other fence ready, a fence that enters an empty queue with no fill of its stream queued, expanding or
+unacknowledged, or the absent-stream slot, puts its completion word on ``cmp_valid`` in the cycle after the fourth
+edge after its transfer, and a fence queued right behind another fence of its stream puts it there one cycle after
+that fence's word.
 
 A fence at the head of a queue holds the descriptors behind it until it completes.
 
@@ -413,22 +423,25 @@ Errors
      - nothing per stream
 
 Every error is also offered to the first-error record (``FIRST_ERROR``), which takes it only when empty. When an
-acceptance error and a stop occur in the same cycle, the stop is recorded. A stream's error bit and the first
-error record are set no later than the completion of the next fence of that stream.
+acceptance error and a stop occur in the same cycle, the stop is recorded. An acceptance error sets the stream's
+error bit, and is offered to the first error record, at the edge after the command's transfer. A stop does so no
+later than the completion of the next fence of its stream.
 
 Tag-pipeline port
 -----------------
 
 The tag pipeline sends at most one request per cycle. ``tp_req_ready`` is a combinational function of registers
-only. A request is transferred at an edge at which ``tp_req_valid`` and ``tp_req_ready`` are both high, and the
-top's input register loads it at that edge. The tag pipeline keeps the request stable until the transfer.
+only. Out of reset it is high whenever the top's input register is empty or its request is granted in that cycle
+(op 3 leaves without a grant), so without contention the port takes one request per cycle. A request is transferred
+at an edge at which ``tp_req_valid`` and ``tp_req_ready`` are both high, and the top's input register loads it at
+that edge. The tag pipeline keeps the request stable until the transfer.
 
 * A read (op 0) names a line and a sector. It returns the sector's 256 bits and its valid bit on the read-return
   port with the request's tag.
 * A write (op 1) writes the bytes of ``tp_req_data`` that ``tp_req_mask`` selects. A write with an empty mask
   changes nothing, but like any partial write it holds its bank for two cycles. It is not acknowledged.
 * An invalidate (op 2) clears the line's four sector-valid bits. The data stays.
-* Op 3 is reserved. It is transferred and has no effect.
+* Op 3 is reserved. It is transferred, takes no grant, never waits for a bank and has no effect.
 
 Each line has four sector-valid bits, one per 256-bit sector (sector *k* holds bytes 32\ *k* to 32\ *k*\ +31).
 A write, from the tag pipeline or a fill, full or partial, sets sector *k*'s valid bit only if the bit was already
@@ -446,7 +459,8 @@ cycle after that sixth edge. Reads return in the order in which they were grante
 same for every bank, in the order transferred. The data of an invalid sector is undefined.
 
 A read is delayed, and the latency grows, only while its bank is busy (a partial write in its second cycle), or
-while an aged fill line waits for the same bank (see below).
+while an aged fill line waits for the same bank (see below). A read waits at most 3 cycles for its grant, so its
+latency is at most 9.
 
 Bank scheduling and ordering
 ----------------------------
@@ -515,6 +529,8 @@ an error bit, or to bit 31 of ``FIRST_ERROR``, reaches the ``clk`` domain as a c
 cycle per write. An error that is set in the cycle of the pulse stays set. A read whose address is transferred
 after the write's response sees the cleared bit, unless a new error has set it again.
 
+A ``STREAM_ENABLE`` write applies to every command transferred after its write response.
+
 Clocks
 ------
 
@@ -531,19 +547,20 @@ Core reset ``rst_n``
    ``rst_n`` must be held low for at least 8 ``clk`` cycles. It clears the descriptor queues, the absent-stream
    slot, the line generator, the scheduler, the outstanding counts, the pending and stopped flags, the error bits,
    the first error record and every bank's sector-valid bits. Fills in progress stop and fences in the queues are
-   discarded without a completion. The SRAM contents are kept, but every sector reads as invalid. The register
-   file (``STREAM_ENABLE``) is kept. From the edge that samples ``rst_n`` low until the unit has left reset,
-   ``tp_req_ready`` and ``cmd_ready`` are low and ``rr_valid`` and ``cmp_valid`` are low. The unit leaves reset
-   within 4 cycles after ``rst_n`` is sampled high, once every bank has; no return or acknowledgement from before
-   the reset appears after it. A request that waits at a port in the first cycle after reset is transferred once
-   its ready rises.
+   discarded without a completion. The SRAM contents are kept, but every sector reads as invalid. The register file
+   (``STREAM_ENABLE``) is kept. From the edge that samples ``rst_n`` low until the unit has left reset,
+   ``tp_req_ready`` and ``cmd_ready`` are low and ``rr_valid`` and ``cmp_valid`` are low. A command or tag-pipeline
+   request transferred at that edge is discarded with the rest. The unit leaves reset within 4 cycles after
+   ``rst_n`` is sampled high, once every bank has; no return or acknowledgement from before the reset appears after
+   it. A request that waits at a port in the first cycle after reset is transferred once its ready rises.
 
 Register reset ``axil_rst_n``
-   It clears the register file, so every stream is disabled. While it is low, ``axil_awready``, ``axil_wready`` and
-   ``axil_arready`` are low and ``axil_bvalid`` and ``axil_rvalid`` are low; a transaction in progress is lost.
-   Afterwards fills are dropped with error 1 and fences complete with error status until software enables their
-   streams again. Descriptors already queued finish as usual. The error bits and the first error record belong to
-   the ``clk`` domain and are not changed, and no clear pulse is generated.
+   It clears the register file, so every stream is disabled. From the ``axil_clk`` edge that samples it low until
+   the edge that samples it high, ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low and
+   ``axil_bvalid`` and ``axil_rvalid`` are low; a transaction in progress is lost. Afterwards fills are dropped
+   with error 1 and fences complete with error status until software enables their streams again. Descriptors
+   already queued finish as usual. The error bits and the first error record belong to the ``clk`` domain and are
+   not changed, and no clear pulse is generated.
 
 Scan
 ----
