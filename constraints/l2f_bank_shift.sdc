@@ -31,3 +31,5 @@ set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min -10 [all_outputs]
+# the top's scan flops take the scan outputs up to 43.1 ps after the clock (flat-02), in shift mode as in functional
+set_output_delay {*}$outside -min -53 [get_ports scan_out*]

@@ -97,7 +97,7 @@ takes there, with 10 ps of margin.
    * - all but ``clk``, ``shift`` mode
      - in and out
      - 5000
-     - 20 in, -10 out
+     - 20 in, -10 out, -53 on ``scan_out*``
 
 The minimum input delay follows from the top's fastest launch. A top register (``DFFHQNx1`` in LVT) changes its
 output about 24 ps after its clock at the fast corner, and the ``BUFx4`` that drives the port adds about 20 ps.
@@ -105,7 +105,9 @@ Counting 20 ps leaves some 24 ps for skew between the top's register and the ban
 slow corner, where the same launch takes about 80 ps. The minimum output delay of -10 ps makes every output hold
 for 10 ps after the edge, which covers the hold time of the top's capturing register (1 ps at the fast corner,
 9 ps at the slow one). The near banks' stream and scan outputs reach top registers that are clocked later than the
-bank's port registers, so those outputs hold for 47 and 53 ps.
+bank's port registers, so those outputs hold for 47 and 53 ps. A hold budget does not depend on the period, so
+the scan outputs hold for 53 ps in ``shift`` mode too, where the path from a chain's last flop to the top's scan
+flop is live.
 
 ``rst_n`` comes from the top's reset pipeline, and ``scan_en``, ``test_mode`` and the scan inputs are spread over the
 whole macro, so these get 500 ps outside, as the top gives its own test ports. In the bank, ``rst_n`` fans out to
