@@ -9,17 +9,18 @@ define timed
 endef
 CI_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)
 
-# two steps at a time, and every step that can run does, so that one failure does not hide another
+# three steps at a time, and every step that can run does, so that one failure does not hide another
 .PHONY: test ci-steps
 test:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/times.txt
-	@status=0; $(CI_MAKE) --keep-going -j 2 ci-steps || status=$$?; \
+	@status=0; $(CI_MAKE) --keep-going -j 3 ci-steps || status=$$?; \
 	  echo "step times:"; cat $(CI)/times.txt; exit $$status
 
-# the top's mutants take longest, so they start first and the bank's flow and checks run beside them
+# the tops' mutants take longest, so they start first and the banks' flows and checks run beside them
 ci-steps: ci-function-top ci-function-top-b ci-stage-bank ci-stage-bank-faults ci-equivalence-bank ci-equivalence-bank-fault \
-  ci-floorplan-bank ci-early-bank ci-early-top ci-function-bank ci-strip-clearance
+  ci-floorplan-bank ci-early-bank ci-early-top ci-function-bank ci-strip-clearance ci-function-grade ci-early-grade \
+  ci-early-top-b ci-line-gen-rate
 
 # ---- function: lock, design, bench, coverage and mutants of each level, each run in a folder of its own
 .PHONY: ci-function-bank ci-function-top
@@ -31,17 +32,28 @@ ci-function-top:
 	$(call timed,function_top,signoff run signoff/l2f_top.toml \
 	  --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) --out $(CI)/function_top)
 
-# revision B: the patches in eco/ applied to copies of the RTL, bench and model first. Its bench is the same for
-# both parts, so the 1,000 MHz part's configuration serves.
-.PHONY: ci-function-top-b
-ci-function-top-b:
-	$(call timed,eco_src,$(CI_MAKE) eco-src)
+# revision B: the patches in eco/ applied to copies of the RTL, bench and model of each part first
+.PHONY: ci-eco-src ci-function-top-b
+ci-eco-src:
+	$(call timed,eco_src,$(CI_MAKE) eco-src && $(CI_MAKE) eco-src GRADE=1100)
+
+ci-function-top-b: ci-eco-src
 	$(call timed,function_top_b,signoff run signoff/l2f_top_b.toml \
-	  --only lock$(comma)design$(comma)bench -j $(THREADS) --out $(CI)/function_top_b)
+	  --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) --out $(CI)/function_top_b)
+
+# the grade: the same RTL and bench as the 1,000 MHz part, so coverage and mutants are not repeated
+.PHONY: ci-function-grade
+ci-function-grade: ci-eco-src
+	$(call timed,function_bank_1100,signoff run signoff/l2f_bank_1100.toml \
+	  --only lock$(comma)design$(comma)bench -j $(THREADS) --out $(CI)/function_bank_1100)
+	$(call timed,function_top_1100,signoff run signoff/l2f_top_1100.toml \
+	  --only lock$(comma)design$(comma)bench -j $(THREADS) --out $(CI)/function_top_1100)
+	$(call timed,function_top_1100_b,signoff run signoff/l2f_top_1100_b.toml \
+	  --only lock$(comma)design$(comma)bench -j $(THREADS) --out $(CI)/function_top_1100_b)
 
 # ---- bank: synthesis and the flow through placement, scan chains stitched after global placement
-CI_SYNTH_BANK := $(CI)/synth_bank
-CI_PLACE_BANK := $(CI)/place_bank
+CI_SYNTH_BANK := $(CI)/synth_bank$(G)
+CI_PLACE_BANK := $(CI)/place_bank$(G)
 CI_BANK_NETLIST := $(CI_SYNTH_BANK)/l2f_bank.v
 CI_BANK_GLOBAL := $(CI_PLACE_BANK)/3_3_place_gp
 CI_BANK_PLACED := $(CI_PLACE_BANK)/3_place
@@ -169,11 +181,11 @@ ci-floorplan-bank: ci-place-bank
 # ---- sign-off's early checks: the placed bank's DEF, and the top's netlist synthesized on views of that bank
 .PHONY: ci-early-bank ci-early-top
 ci-early-bank: ci-place-bank
-	$(call timed,early_bank,signoff run signoff/l2f_bank.toml --early $(CI_BANK_PLACED).def -j $(THREADS) \
-	  --out $(CI)/early_bank)
+	$(call timed,early_bank$(G),signoff run signoff/l2f_bank$(G).toml --early $(CI_BANK_PLACED).def -j $(THREADS) \
+	  --out $(CI)/early_bank$(G))
 
-CI_VIEWS_BANK := $(CI)/views_bank
-CI_SYNTH_TOP := $(CI)/synth_top
+CI_VIEWS_BANK := $(CI)/views_bank$(G)
+CI_SYNTH_TOP := $(CI)/synth_top$(G)$(R)
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),TT) $(call seq_lib,$(vt),TT)) $(MACRO_LIBS)
 
 # one session a corner, since a session with several gives every view the slow corner's arcs
@@ -205,8 +217,24 @@ ci-synth-top: ci-views-bank
 	$(call timed,synth_top,$(CI_MAKE) $(CI_SYNTH_TOP)/l2f_top.v)
 
 ci-early-top: ci-synth-top
-	$(call timed,early_top,signoff run signoff/l2f_top.toml -D bank_views=$(CI_VIEWS_BANK) \
-	  --early $(CI_SYNTH_TOP)/l2f_top.v -j $(THREADS) --out $(CI)/early_top)
+	$(call timed,early_top$(G)$(R),signoff run signoff/l2f_top$(G)$(R).toml -D bank_views=$(CI_VIEWS_BANK) \
+	  --early $(CI_SYNTH_TOP)/l2f_top.v -j $(THREADS) --out $(CI)/early_top$(G)$(R))
+
+# revision B's top on the same bank views; the grade's bank placed and its tops synthesized in folders of their own,
+# one after the other, since each make of the grade shares the grade's bank folders
+.PHONY: ci-early-top-b ci-early-grade
+ci-early-top-b: ci-views-bank ci-eco-src
+	$(CI_MAKE) REV=b ci-early-top
+
+ci-early-grade: ci-eco-src
+	$(CI_MAKE) GRADE=1100 ci-early-bank ci-early-top
+	$(CI_MAKE) GRADE=1100 REV=b ci-early-top
+
+# ---- the line generator's unit bench, and its failure on a reference with a line taken out
+.PHONY: ci-line-gen-rate
+ci-line-gen-rate:
+	$(call timed,line_gen_rate,$(CI_MAKE) line-gen-rate)
+	$(call timed,line_gen_rate_fails,$(CI_MAKE) line-gen-rate-fails)
 
 # ---- the check of the top's M4 clearance to the bank's strip wires, on its stand-in cases
 .PHONY: ci-strip-clearance

@@ -192,10 +192,12 @@ The test command, which CI (`.ci/run`) calls, is
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels and the lock, design and bench
-checks of revision B (with the patches applied first), the bank's flow through
-placement with its stage checks, the equivalence proof of the placed netlist, the early sign-off of both levels,
-the floorplan check and the M4 clearance check on its stand-in cases. Other targets:
+It runs the sign-off command's lock, design and bench checks on all six configurations (both levels of both parts
+and revision B's top of both parts, with the patches applied first), its coverage and mutant checks on each RTL
+(the bank, the top and revision B's top), the bank's flow through placement with its stage checks, the
+equivalence proof of the placed netlist, the early sign-off of all six (each part's bank placed, each top
+synthesized on its part's placed bank views), the line generator's unit bench (`make line-gen-rate`) and its
+failure on a bad reference, the floorplan check and the M4 clearance check on its stand-in cases. Other targets:
 
 | Target | What it does |
 |---|---|
