@@ -61,12 +61,12 @@ cell type and boundary net.
      - Boundary nets
    * - 1,000 MHz
      - 3
-     - 404
+     - 408
      - 46
      - 307
    * - 1,100 MHz
      - 3
-     - 412
+     - 401
      - 46
      - 307
 
@@ -120,16 +120,16 @@ rerouted against 1,452.
      - ``nets_rerouted``
      - ``cells_removed``
    * - 1,000 MHz
-     - 407
-     - 760
-     - 814
-     - 1,520
-     - 163
+     - 411
+     - 764
+     - 822
+     - 1,528
+     - 159
    * - 1,100 MHz
-     - 415
-     - 768
-     - 830
-     - 1,536
-     - 190
+     - 404
+     - 757
+     - 808
+     - 1,514
+     - 183
 
-The figures of the signed-off ECOs are in ``runs/signoff-b-01.rst``.
+The figures of the signed-off ECOs are in ``runs/signoff-b-02.rst``.

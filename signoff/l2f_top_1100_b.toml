@@ -946,43 +946,42 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # lists them in build/l2f_top_1100_b/eco/removed.txt. netlist, logic and clock_tree are left out because the change adds
 # logic, three registers and their clock pins, and base_layers because the change is not metal-only.
 except = [
-  "hold50039", "_47263_", "_47266_", "_47268_", "_44308_", "_44310_",
-  "_47557_", "_47271_", "_47274_", "_47565_", "_44316_", "_44318_",
-  "_47561_", "_47249_", "_47252_", "_47255_", "_44302_", "_44304_",
-  "hold44175", "_47256_", "_47257_", "_47260_", "_44293_", "_44295_",
-  "_47567_", "_47613_", "_47625_", "_45767_", "_45794_", "_45805_",
-  "_45770_", "_45773_", "_45776_", "_45779_", "_45782_", "hold46797",
-  "_45788_", "_45790_", "_45792_", "_47609_", "_47607_", "_47605_",
-  "_47603_", "_47572_", "remap38668", "rebuffer37715", "rebuffer12319", "_44309_",
-  "_47556_", "remap38674", "_44315_", "rebuffer38175", "rebuffer37722", "_44317_",
-  "_44314_", "_47559_", "_44301_", "rebuffer37723", "_44303_", "_44300_",
-  "_47564_", "_47259_", "rebuffer37724", "_44294_", "_47028_", "remap38675",
-  "_47571_", "_45766_", "rebuffer17383", "_45804_", "_45769_", "_45772_",
-  "_45775_", "_45778_", "_45781_", "_45785_", "_45787_", "_47608_",
-  "_47606_", "_47604_", "_47602_", "remap37933", "remap38667", "_44307_",
-  "_47555_", "_47273_", "remap38673", "remap38672", "_47563_", "_47258_",
-  "_44292_", "_47027_", "_47026_", "_45793_", "_45765_", "_45795_",
-  "_45796_", "_45797_", "_45798_", "_45803_", "_45768_", "_45771_",
-  "_45774_", "_45777_", "_45780_", "_45784_", "rebuffer38380", "remap38661",
-  "_45786_", "remap37932", "_44306_", "_47265_", "_47262_", "rebuffer32495",
-  "_47022_", "remap38671", "_47562_", "remap38670", "_44291_", "_47024_",
-  "hold44170", "_47025_", "_45799_", "_45800_", "_45802_", "_45783_",
-  "rebuffer38379", "rebuffer38347", "rebuffer38352", "rebuffer17361", "remap38615", "_47264_",
-  "_47261_", "hold44173", "hold44176", "_47270_", "_47272_", "remap38536",
-  "_47251_", "_47248_", "remap38669", "remap38652", "_47023_", "hold44169",
-  "_45801_", "remap38648", "rebuffer35114", "remap38608", "hold44174", "_47269_",
-  "_44313_", "hold44178", "_47250_", "_47247_", "remap38640", "_44286_",
-  "remap38647", "remap38646", "rebuffer17359", "_44312_", "remap38535", "_44271_",
-  "_44283_", "_44285_", "_44284_", "_44297_", "remap38605", "_44270_",
-  "_44275_", "_44296_", "_44282_", "_44269_", "_44268_", "_44272_",
-  "_44273_", "_44274_", "_44276_", "_44281_", "_44265_", "remap38440",
-  "_44263_", "_44264_", "_43997_", "rebuffer37620", "_41435_", "_44280_",
-  "remap38439", "rebuffer16694", "_44279_", "_44278_",
+  "hold47656", "_48457_", "_48460_", "_48463_", "_45709_", "_45711_",
+  "hold43507", "_48466_", "_48469_", "_48472_", "_45717_", "_45719_",
+  "_48741_", "_48439_", "_48442_", "_48445_", "_45703_", "_45705_",
+  "hold43128", "_48448_", "_48451_", "_48454_", "_45697_", "_45699_",
+  "_48747_", "_48791_", "_48803_", "_47037_", "_47065_", "_47076_",
+  "_47040_", "_47043_", "_47046_", "_47049_", "_47052_", "_47055_",
+  "_47058_", "_47061_", "_47062_", "_48789_", "_48787_", "_48785_",
+  "_48783_", "_48752_", "_45710_", "_48737_", "_48471_", "_45716_",
+  "_45715_", "_45718_", "_48740_", "_45702_", "_45701_", "_45704_",
+  "hold43127", "_45698_", "_48746_", "_48751_", "_47064_", "_47036_",
+  "_47075_", "_47039_", "_47042_", "_47045_", "_47048_", "_47051_",
+  "_47054_", "_47057_", "_45739_", "_48788_", "_48786_", "_48784_",
+  "_48782_", "remap36183", "_45708_", "remap36328", "_48468_", "_48470_",
+  "remap36325", "_48744_", "_45696_", "remap36337", "_48453_", "_47034_",
+  "rebuffer17050", "_47035_", "rebuffer17051", "_47066_", "_47067_", "_47068_",
+  "_47069_", "_47074_", "_47038_", "_47041_", "_47044_", "_47047_",
+  "_47050_", "_47053_", "_47056_", "_45688_", "remap36297", "_45707_",
+  "remap36248", "_48462_", "remap36245", "_48738_", "remap36324", "remap36254",
+  "remap36336", "_45695_", "remap36259", "_48450_", "_48452_", "rebuffer33298",
+  "rebuffer35712", "rebuffer36159", "_47059_", "_47070_", "_47071_", "_47073_",
+  "remap36331", "remap36246", "remap36247", "_48461_", "_48459_", "remap36244",
+  "remap36323", "rebuffer30861", "remap36326", "_48444_", "_48447_", "_48449_",
+  "_47072_", "_48749_", "rebuffer36160", "rebuffer12706", "_48456_", "rebuffer30860",
+  "remap36322", "remap36320", "remap36249", "_48441_", "_48443_", "_45694_",
+  "_48446_", "rebuffer18555", "_45706_", "_48455_", "_45714_", "_48464_",
+  "rebuffer35265", "_48438_", "_48440_", "remap36318", "remap36319", "_45700_",
+  "_48437_", "remap36317", "rebuffer18870", "_45691_", "_45692_", "_45687_",
+  "_45673_", "_45690_", "_45686_", "_45665_", "_45667_", "_45669_",
+  "_45672_", "remap36299", "remap36315", "remap36335", "_45664_", "remap36314",
+  "_45676_", "_45678_", "_45680_", "remap36334", "_45684_", "_45675_",
+  "_45668_", "_45671_", "remap36305",
 ]
 reason = "revision B changes the fence completion order by an ECO on the released top: the change's cells are placed in free sites with every start cell fixed, and the logic that only the changed registers read is removed"
 
 # The ECO's own targets (doc/eco.rst): no start cell moved or resized, removed cells only those named above, and
-# ceilings from the change's synthesized size (415 cells; 768 nets with its 307 boundary nets and
+# ceilings from the change's synthesized size (404 cells; 757 nets with its 307 boundary nets and
 # 46 endpoints), each doubled to allow for the repair's cells, the scan and clock hook-up and the nets
 # that the router reroutes beside the changed ones.
 [[goal]]
@@ -995,12 +994,12 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 190
+max = 183
 
 [[goal]]
 figure = "cells_added"
-max = 830
+max = 808
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1536
+max = 1514

@@ -946,39 +946,38 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # lists them in build/l2f_top_b/eco/removed.txt. netlist, logic and clock_tree are left out because the change adds
 # logic, three registers and their clock pins, and base_layers because the change is not metal-only.
 except = [
-  "_47595_", "_47291_", "_47294_", "_47296_", "_44341_", "_44343_",
-  "remap31877", "_47299_", "_47302_", "_47304_", "_44349_", "_44351_",
-  "remap31879", "_47274_", "_47276_", "_47279_", "_44335_", "_44337_",
-  "_47588_", "_47282_", "_47285_", "_47288_", "_44329_", "_44331_",
-  "hold36201", "_47635_", "_47647_", "_45824_", "_45852_", "_45863_",
-  "_45827_", "_45830_", "_45833_", "_45836_", "_45839_", "_45842_",
-  "_45845_", "_45849_", "_45851_", "_47632_", "_47630_", "_47628_",
-  "_47626_", "_47593_", "_47594_", "_44342_", "remap31876", "_47303_",
-  "_44348_", "_44347_", "_44350_", "remap31878", "remap31873", "rebuffer9705",
-  "_44334_", "_44333_", "_44336_", "_47587_", "_44330_", "remap31881",
-  "_45823_", "_45862_", "_45826_", "_45829_", "_45832_", "_45835_",
-  "_45838_", "_45841_", "_45844_", "_47631_", "_47629_", "_47627_",
-  "_47625_", "_47592_", "_44340_", "remap31870", "_47295_", "remap31871",
-  "_47275_", "remap31872", "_47586_", "_47273_", "rebuffer26417", "_44328_",
-  "remap31880", "remap31875", "rebuffer29336", "_45821_", "_45822_", "_45848_",
-  "_45853_", "_45854_", "_45855_", "_45856_", "_45861_", "_45825_",
-  "_45828_", "_45831_", "_45834_", "_45837_", "_45840_", "_45843_",
-  "_44339_", "_47578_", "_47293_", "_47301_", "_47298_", "_44332_",
-  "_44327_", "_47589_", "_47284_", "remap31874", "remap31844", "rebuffer14738",
-  "rebuffer14778", "rebuffer29109", "_45846_", "_45857_", "_45858_", "_45860_",
-  "_47290_", "rebuffer10253", "_47300_", "_44346_", "_47297_", "_47582_",
-  "_47281_", "_47283_", "remap31810", "_45859_", "_47289_", "_44338_",
-  "_47280_", "remap31843", "_44344_", "remap31827", "_44305_", "_44324_",
-  "_44301_", "remap31769", "_44304_", "_44323_", "remap31768", "_44318_",
-  "_44319_", "remap31773", "_44322_", "_44317_", "_44300_", "remap31772",
-  "remap31801", "remap31771", "_44313_", "_44316_", "remap31789", "remap31799",
-  "remap31800", "remap31770", "remap31752", "_44306_", "remap31759", "remap31757",
-  "remap31758",
+  "remap33823", "_48479_", "_48482_", "_48484_", "_45794_", "_45796_",
+  "remap33850", "_48486_", "_48488_", "_48490_", "_45801_", "_45803_",
+  "hold42775", "_48469_", "_48471_", "_48473_", "_45787_", "_45789_",
+  "_48762_", "_48474_", "_48475_", "_48476_", "_45781_", "_45783_",
+  "_48764_", "_48809_", "_48821_", "_47095_", "_47121_", "_47132_",
+  "_47098_", "hold37890", "hold37883", "_47107_", "_47110_", "hold37881",
+  "_47116_", "_47118_", "_47120_", "_48807_", "_48805_", "_48803_",
+  "_48801_", "rebuffer34493", "_48766_", "_48769_", "_45795_", "remap33849",
+  "_48754_", "_45800_", "_45799_", "_45802_", "_48759_", "_48472_",
+  "_45786_", "_45785_", "_45788_", "remap34311", "_46175_", "_45780_",
+  "_45782_", "_48763_", "_48768_", "_48767_", "_47094_", "_47131_",
+  "_47097_", "_47101_", "_47104_", "_47106_", "_47109_", "_47113_",
+  "_47115_", "_48806_", "_48804_", "_48802_", "_48800_", "_48765_",
+  "rebuffer31665", "_45793_", "_48483_", "_48481_", "_48478_", "rebuffer33984",
+  "_48758_", "_48489_", "_48470_", "remap34310", "_48468_", "_46171_",
+  "_46174_", "_45779_", "_48757_", "_46173_", "_47093_", "_47122_",
+  "_47123_", "_47124_", "_47125_", "_47130_", "_47096_", "_47100_",
+  "_47103_", "_47105_", "_47108_", "_47112_", "_47091_", "_47090_",
+  "_47114_", "_45792_", "_48480_", "_48477_", "_45791_", "_48487_",
+  "_48753_", "_45784_", "_45778_", "rebuffer33686", "rebuffer31285", "_47126_",
+  "_47127_", "_47129_", "rebuffer31170", "_47099_", "_47102_", "_47111_",
+  "remap34297", "_45769_", "rebuffer31296", "_47092_", "_48485_", "rebuffer34312",
+  "remap34518", "_47128_", "remap34296", "_45764_", "_45768_", "_45798_",
+  "rebuffer27830", "_45758_", "_45774_", "_45766_", "_45767_", "_45797_",
+  "_45770_", "_45771_", "_45772_", "remap34513", "_45763_", "_45456_",
+  "remap34512", "_45761_", "_45762_", "_45756_", "_45755_", "remap34254",
+  "_45754_", "_45760_", "_45476_",
 ]
 reason = "revision B changes the fence completion order by an ECO on the released top: the change's cells are placed in free sites with every start cell fixed, and the logic that only the changed registers read is removed"
 
 # The ECO's own targets (doc/eco.rst): no start cell moved or resized, removed cells only those named above, and
-# ceilings from the change's synthesized size (407 cells; 760 nets with its 307 boundary nets and
+# ceilings from the change's synthesized size (411 cells; 764 nets with its 307 boundary nets and
 # 46 endpoints), each doubled to allow for the repair's cells, the scan and clock hook-up and the nets
 # that the router reroutes beside the changed ones.
 [[goal]]
@@ -991,12 +990,12 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 163
+max = 159
 
 [[goal]]
 figure = "cells_added"
-max = 814
+max = 822
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1520
+max = 1528
