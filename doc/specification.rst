@@ -204,7 +204,7 @@ Size
 ----
 
 The first plan estimated each level's size before any RTL existed. The measured sizes below are those of the design
-with ``STREAMS`` = 4, from the closing run signoff-07: cells after synthesis (logic cells, without the macros),
+with ``STREAMS`` = 4, from run signoff-08 (1,000 MHz part): cells after synthesis (logic cells, without the macros),
 after placement (with the scan flops, the port buffers and the placement's repair), and in the final layout (with
 the clock trees, the hold buffers and the budget buffers), never counting fillers, decaps or taps. The sign-off's
 ``size`` check allows synthesized cells up to 1.5 times its ``cells`` setting.
@@ -226,15 +226,15 @@ the clock trees, the hold buffers and the budget buffers), never counting filler
      - 42,000
    * - ``l2f_top``
      - 16,000 cells
-     - 29,592
-     - 40,310
-     - 53,337
+     - 30,114
+     - 40,367
+     - 54,151
      - 32,000
    * - macro in all
      - 100,000 cells
-     - 65,704
-     - 86,670
-     - 108,249
+     - 66,226
+     - 86,727
+     - 109,063
      -
 
 The bank came out at less than half of its estimate because its control is small: every port is registered once,
@@ -260,11 +260,11 @@ first. Revision B chooses in turn, so that a ready fence waits at most ``STREAMS
      - Release
      - How it is built
    * - A
-     - 1.1 and earlier
+     - 1.0 to 1.3
      - the committed RTL through the whole flow (``make signoff``, ``make signoff-1100``)
    * - B
-     - 1.2
-     - an ECO on each part's released routed top, from the patches in ``eco/``; the banks are the released ones
+     - 1.2 and 1.3
+     - an ECO on each part's routed revision A top, from the patches in ``eco/``; the banks are revision A's
 
 Revision B keeps the turn in a register of ``l2f_fence`` beside the completion register: the index of the entry
 that comes first, reset to stream 0. Each stream queue takes its pop, which now comes later in the cycle, as a

@@ -378,8 +378,9 @@ Layout figures
 .. image:: images/l2f_top_routed.png
    :width: 420
 
-The picture shows the routed top of run top-15 on bank-31 (``make image-routed-top``). The stages' timing at both
-corners up to detailed routing, from run top-12 on bank-29; the ECO stage of each later run is in ``runs/``:
+The picture shows the routed top of run top-20 on bank-31 (``make image-routed-top``). The stages' timing at both
+corners up to detailed routing, from the same run (``make report-top report-cts-top report-grt-top
+report-route-top``); its ECO stage and sign-off are in ``runs/``:
 
 .. list-table::
    :header-rows: 1
@@ -390,28 +391,28 @@ corners up to detailed routing, from run top-12 on bank-29; the ECO stage of eac
      - cells
      - cell area (um²)
    * - placement, ideal clocks
-     - 107.7
-     - 1.7
-     - 40,112
-     - 6,964
+     - 71.3
+     - 2.0
+     - 40,367
+     - 6,957
    * - clock tree, placement wires
-     - 42.9
-     - 5.6
-     - 48,128
-     - 7,717
+     - 35.6
+     - 5.3
+     - 48,583
+     - 7,703
    * - global route
-     - 27.9
-     - -6.5 (10 ends, estimated)
-     - 49,014
-     - 7,798
+     - 24.2
+     - 3.7
+     - 50,320
+     - 7,852
    * - detailed route, extracted
-     - 22.4
-     - 4.6
-     - 49,014
-     - 7,798
+     - 38.8
+     - 13.2
+     - 54,151
+     - 8,177
 
-No stage has a negative setup TNS. The cells include 12,357 registers and 8,566 hold buffers, and fill 22.0% of the
-spine's rows. Global routing leaves no edge over its physical tracks (53 tracks over the adjusted capacity on 52
-edges), and detailed routing finishes with no marker and 1.00 m of wire. The chains on ``clk`` hold 473 or 474 flops.
-The first flop after a near bank stands within 8.0 um of the bank's scan pins, after the far banks within 27.1 um
-(west) and 54.1 um (east), where the spine holds few flops.
+No stage has a negative setup TNS. The cells include 12,221 registers and 9,262 hold buffers, and fill 23.0% of the
+spine's rows. Global routing leaves no edge over its physical tracks (60 tracks over the adjusted capacity on 58
+edges), and detailed routing finishes with no marker and 1.00 m of wire. The chains on ``clk`` hold 470 or 471 flops.
+The first flop after a bank stands within 8.8 um of the bank's scan pins on chains 0 to 23 and within 18.1 um on
+chains 24 to 31.
