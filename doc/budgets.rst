@@ -279,7 +279,7 @@ Final table
 
 From commit b6b95c8 the top holds the bank's ports to their minimum budgets in a stage of its own after the ECO,
 with each port's count corrected by a flat run on that layout (``runs/top-18.rst``), and the flat run fails on any
-port beyond its budget. Run ``flat-08`` (part of ``make signoff`` in the closing run signoff-07): top-19 and bank-31,
+port beyond its budget. The flat run of signoff-08 (``make flat``, part of ``make signoff``): top-20 and bank-31,
 functional mode, each figure the worst over the four instances, counted from the mean clock arrival at that
 instance's own port registers. The budgets are those of the rebudget above, which the partition's constraints hold.
 
@@ -294,39 +294,39 @@ instance's own port registers. The budgets are those of the rebudget above, whic
      - Worst flat min, FF (ps)
    * - ``req_`` in
      - 600, ``req_data`` 670
-     - 579.1 (``u_bank0/req_data[446]``)
+     - 619.9 (``u_bank1/req_data[310]``)
      - 20
-     - 61.6 (``u_bank1/req_sector[1]``)
-     - 30.0 (``u_bank3/req_data[660]``)
+     - 66.5 (``u_bank1/req_data[844]``)
+     - 28.5 (``u_bank2/req_data[659]``)
    * - ``rsp_`` out
      - 600, ``rsp_valid`` and ``rsp_tag`` 625
-     - 564.2 (``u_bank0/rsp_valid``)
+     - 612.1 (``u_bank1/rsp_valid``)
      - −10
-     - 21.8 (``u_bank2/rsp_data[2]``)
-     - 16.1 (``u_bank2/rsp_data[2]``)
+     - 25.1 (``u_bank2/rsp_data[1]``)
+     - 18.6 (``u_bank2/rsp_data[0]``)
    * - ``ack_`` out
      - 600
-     - 330.6 (``u_bank3/ack_valid``)
+     - 321.5 (``u_bank3/ack_valid``)
      - −10, ``ack_stream`` −47
-     - −23.3 (``u_bank0/ack_stream[0]``)
-     - −4.7 (``u_bank0/ack_stream[0]``)
+     - −8.6 (``u_bank0/ack_stream[2]``)
+     - −3.6 (``u_bank1/ack_stream[0]``)
    * - ``rst_n``, scan, test in
      - 500
-     - 321.4 (``u_bank1/rst_n``)
+     - 461.6 (``u_bank2/scan_in[0]``)
      - 20
      - 74.8 (``u_bank0/scan_in[3]``)
-     - 25.9 (``u_bank2/scan_in[7]``)
+     - 24.7 (``u_bank2/scan_in[7]``)
    * - ``scan_out`` out
      - 500
-     - 74.2 (``u_bank2/scan_out[0]``)
+     - 83.4 (``u_bank0/scan_out[1]``)
      - −53
-     - −30.9 (``u_bank0/scan_out[2]``)
-     - −15.3 (``u_bank0/scan_out[2]``)
+     - −26.9 (``u_bank1/scan_out[3]``)
+     - −10.9 (``u_bank1/scan_out[3]``)
 
-Every port of the four instances meets its budget at both corners. The closest are the write data at the slow
-corner's maximum (579.1 ps against 670 ps; ``req_data[446]`` goes to both near banks) and the scan inputs at the
-fast corner's minimum (25.9 ps against 20 ps). The flat run closes at both corners in both modes: setup +27.0 ps
-at the slow corner and hold +13.2 ps at the fast one, both inside the top.
+Every port of the four instances meets its budget at both corners. The closest are the scan inputs at the fast
+corner's minimum (24.7 ps against 20 ps) and the response valid at the slow corner's maximum (612.1 ps against
+625 ps). The flat run closes at both corners in both modes: setup +36.1 ps at the slow corner and hold +13.2 ps at
+the fast one, both inside the top.
 
 The 1,100 MHz grade
 -------------------
@@ -402,3 +402,9 @@ In flat-1100-02 every port of the four instances meets its budget at both corner
 setup +20.4 ps at the slow corner and hold +13.8 ps at the fast one, both inside the top. The closest budgets are
 the response valid output at the slow corner's maximum (562.3 ps against 625 ps) and the byte mask (567.2 ps
 against 600 ps). The partition's own setup rose from −12.3 ps to +38.0 ps with the rebudget.
+
+The flat run of signoff-08 on top-1100-03 and bank-1100-02 meets every budget at both corners as well, and closes
+at setup +20.0 ps at the slow corner and hold +14.1 ps at the fast one. Its worst figures over all instances are
+573.7 ps (``u_bank2/req_data[925]``) and 527.8 ps (``u_bank1/rsp_valid``) at the slow corner's maximum, and 30.2 ps
+(``u_bank3/req_sector[0]``), 6.7 ps (``u_bank2/rsp_data[22]``) and −18.6 ps (``u_bank1/scan_out[3]``) at the fast
+corner's minimum.

@@ -1,11 +1,11 @@
 Revision B ECO
 ==============
 
-Revision B of each part is that part's released routed top with one functional change: fences that are ready in
+Revision B of each part is that part's routed revision A top with one functional change: fences that are ready in
 the same cycle complete in turn over the streams and the absent-stream slot instead of lowest stream first
-(:doc:`interface`, section "Fences and the completion port"). The change is made as an ECO on the released
-database. The committed RTL, bench, model and layout scripts stay as released, so ``make signoff`` and
-``make signoff-1100`` still rebuild revision A, and revision B is built from there.
+(:doc:`interface`, section "Fences and the completion port"). The change is made as an ECO on revision A's final
+database. The committed RTL, bench, model and layout scripts are revision A's, so ``make signoff`` and
+``make signoff-1100`` rebuild revision A first, and revision B is built from there.
 
 Sources
 -------
@@ -41,12 +41,12 @@ Deriving the change
 
 Revision B is synthesized from the patched copies with the same script and settings as revision A
 (``build/l2f_top_b/synth``). ``scripts/eco_cone.py`` then finds the change in that netlist. The new registers are
-those that the released netlist lacks (``u_fill.u_fence.turn[2:0]``). The changed endpoints are every register,
+those that revision A's netlist lacks (``u_fill.u_fence.turn[2:0]``). The changed endpoints are every register,
 clock-gate and macro input that the new registers reach through logic, and the new registers themselves: 46 ends,
 which are the three turn bits, the completion register (valid and 12 word bits), the four stop flags, the four
 queues' count, read pointer and ready registers, the absent-stream slot's valid and ready registers. No output port
 is reached through logic, and the script fails if one is. The logic in front of these ends, back to register
-outputs, macro outputs and input ports, is the change's logic. Its inputs (307 nets) are taken to the released
+outputs, macro outputs and input ports, is the change's logic. Its inputs (307 nets) are taken to revision A's
 layout's nets by instance and pin name, an input port by the net behind its input buffer. The script writes the edit
 list (new cells and nets, connections, and the endpoints' new drivers) and ``eco/cone.txt`` with every endpoint,
 cell type and boundary net.
@@ -70,18 +70,18 @@ cell type and boundary net.
      - 46
      - 307
 
-The ECO rebuilds each changed end's whole cone from the revised netlist, beside the released logic that other
+The ECO rebuilds each changed end's whole cone from the revised netlist, beside revision A's logic that other
 ends still read, so its logic is the size of those cones and not of the arbiter alone.
 
 ECO stages
 ----------
 
-``flow/l2f_top/eco_b.mk`` runs three stages on the released top of the same grade (``build/l2f_top``,
+``flow/l2f_top/eco_b.mk`` runs three stages on the revision A top of the same grade (``build/l2f_top``,
 ``build/l2f_top_1100``). Each saves its database and DEF, and reruns only when its inputs' content changes.
 
-#. ``eco_b.tcl`` (``5_eco_b``): applies the edit list; removes the released cells that nothing reads any more,
+#. ``eco_b.tcl`` (``5_eco_b``): applies the edit list; removes revision A's cells that nothing reads any more,
    back to the cells that still have a load, and lists them in ``eco/removed.txt``; places each new cell at the mean
-   of the released cells that it connects to and legalizes the new cells with every start cell locked; puts each
+   of the revision A cells that it connects to and legalizes the new cells with every start cell locked; puts each
    new register on the clock leaf and scan enable of the nearest register of the completion logic, and the three
    into that register's chain just ahead of it; and routes every touched net incrementally. The new registers are
    scan flops (``SDFHx1``), as the flow's scan swap makes every flop.
@@ -89,7 +89,7 @@ ECO stages
    net that the change left alone held, the change's cells are set to SLVT and timing is repaired in rounds: the
    first on placement estimates, later ones on extracted wires, while setup or hold still fails, three at most.
    Start cells are put back in place after each repair, and the stage fails if one moved or changed size.
-#. final: filler cells, the final report and the GDS, as for the released top.
+#. final: filler cells, the final report and the GDS, as for the revision A top.
 
 Ceilings
 --------

@@ -9,9 +9,10 @@ under the same cell and file names.
 
 Revision B of each part (:doc:`eco`) hands off its macro alone, in ``build/handoff/l2f_top_b/`` and
 ``build/handoff/l2f_top_1100_b/``, with the same list of files as the macro below, made by the same targets with
-``REV=b`` from the ECO's final layout. Its partition is the released bank of the same grade. Against revision A, the
-views differ in the completion logic's cells and wires, in the netlist's completion order, and in scan chain 23,
-which is three flops longer and inverts (:doc:`integration`, Revision B); the pins, the abstract's outline and
+``REV=b`` from the ECO's final layout. Its partition is revision A's bank of the same grade. Against revision A,
+the views differ in the completion logic's cells and wires, in the netlist's completion order, and in one scan
+chain (20 in the 1,000 MHz part, 23 in the grade), which is three flops longer and no longer inverts
+(:doc:`integration`, Revision B); the pins, the abstract's outline and
 obstructions, the constraints and the timing models' arcs are those of revision A, with the ECO's timing.
 
 Figures that rest on the SRAM macros' abstract or on their typical-only timing model are estimates: every timing

@@ -3,8 +3,8 @@ Integration notes
 
 Termoli-L2F is delivered as one hard macro, ``l2f_top``, which the GPU places once for each of its 128 L2 slices.
 These notes give what the chip must provide at the macro's pins. The port behaviour is in :doc:`interface`, and the
-views that make up the delivery are listed in :doc:`handoff`. Figures come from the closing
-run signoff-07 (``runs/signoff-07.rst``).
+views that make up the delivery are listed in :doc:`handoff`. Figures come from the sign-off run signoff-08
+(``runs/signoff-08.rst``).
 
 Outline and pins
 ----------------
@@ -86,8 +86,8 @@ constraints allow 100 ps of skew between the two pins, in either direction, on t
 each other at every corner. A larger skew can break hold on the paths between the register file and the core
 logic, and lowering the frequency does not repair that.
 
-Inside the macro, ``clk`` reaches its port registers 407.5 ps after the pin at the slow corner and 232.2 ps after it
-at the fast corner (their mean, which the port budgets count from; ``make targets`` in the closing run signoff-07),
+Inside the macro, ``clk`` reaches its port registers 434.2 ps after the pin at the slow corner and 250.3 ps after it
+at the fast corner (their mean, which the port budgets count from; ``make targets`` in run signoff-08),
 and ``axil_clk`` reaches its registers within one buffer of ``clk``'s mean. The chip balances its own registers at
 the macro's ports to that insertion delay. The timing models carry it in
 every arc, so a chip-level timer that reads them needs no further latency.
@@ -147,7 +147,7 @@ Power
 
 The supplies are ``VDD`` (0.7 V) and ``VSS``, each joined at bump pads on M9: 16 um squares, 49 for each rail on a
 50.4 um lattice, the ``VSS`` lattice offset by 25.2 um both ways, each pad centred on one of its rail's M9 straps
-and covering three. The macro draws 239.0 mW at the typical corner on the bench's full-rate workload, of which 55.45 mW
+and covering three. The macro draws 239.0 mW at the typical corner on the bench's full-rate workload, of which 55.50 mW
 for each bank (its eight SRAM macros taken at 3.5 mW each). The 3% static drop is shared: 2.4% for the top and 0.6% for each bank
 partition. The chip's own drop, from its bumps to the pads, comes on top of the macro's.
 
@@ -158,8 +158,7 @@ The macro's second speed grade runs ``clk`` at 1,100 MHz (909 ps) and ``axil_clk
 drops into the same place as the 1,000 MHz part: the same outline, pin map, pin layers, M9 straps and bump
 pattern, the same outside delays in picoseconds (the table above), and the same scan chains. Its views come from
 ``make handoff`` in ``build/handoff/l2f_top_1100/`` and ``build/handoff/l2f_bank_1100/``, under the same cell
-names, so a chip uses one part or the other. Figures come from the grade's sign-off run signoff-1100-01
-(``runs/signoff-1100-01.rst``).
+names, so a chip uses one part or the other. Figures come from the same sign-off run, signoff-08.
 
 .. list-table::
    :header-rows: 1
@@ -168,47 +167,44 @@ names, so a chip uses one part or the other. Figures come from the grade's sign-
      - 1,000 MHz part
      - 1,100 MHz grade
    * - ``clk`` insertion delay to the port registers, SS / FF
-     - 407.5 ps / 232.2 ps
-     - 456.7 ps / 259.7 ps
+     - 434.2 ps / 250.3 ps
+     - 459.5 ps / 258.9 ps
    * - power at the typical corner, full-rate workload
-     - 239.0 mW (55.45 mW a bank)
-     - 261.33 mW (60.78 mW a bank, its SRAM macros taken at 3.85 mW each)
+     - 238.99 mW (55.50 mW a bank)
+     - 261.44 mW (60.83 mW a bank, its SRAM macros taken at 3.85 mW each)
    * - static drop, own analysis: VDD / VSS / both levels against 3%
-     - 1.55% / 2.07% / 2.55%
-     - 1.695% / 2.273% / 2.79%
+     - 1.548% / 2.076% / 2.55%
+     - 1.696% / 2.275% / 2.79%
 
 The grade's insertion delay is longer than the 1,000 MHz part's, so a chip that changes grade must balance its
 registers at the macro's ports again. Within the grade the bank partition has its own budgets (:doc:`budgets`), and
 the same open items apply as below: the sign-off's static drop check at the top (``l2f_top_1100:ir``, 12.77% on
-VDD with each bank's current drawn at one column, against the own analysis's 1.695%), the sampled design-rule
+VDD with each bank's current drawn at one column, against the own analysis's 1.696%), the sampled design-rule
 windows, and the SRAM macros' estimates.
 
 Revision B
 ----------
 
-Release 1.2 holds both parts in revision B, in which fences that are ready in the same cycle complete in turn over
-the streams and the absent-stream slot, so that a ready fence waits at most ``STREAMS`` cycles (:doc:`interface`,
-section "Fences and the completion port"). Revision B of each part is an ECO on that part's released layout
-(:doc:`eco`): its outline, pins, pin order, bumps, banks, clock tree and every released cell's place are those of
+Both parts exist in revision B, in which fences that are ready in the same cycle complete in turn over the streams
+and the absent-stream slot, so that a ready fence waits at most ``STREAMS`` cycles (:doc:`interface`, section
+"Fences and the completion port"). Revision B of each part is an ECO on that part's revision A layout
+(:doc:`eco`): its outline, pins, pin order, bumps, banks, clock tree and every revision A cell's place are those of
 revision A, and its views come from ``make handoff`` in ``build/handoff/l2f_top_b/`` and
-``build/handoff/l2f_top_1100_b/`` under the same cell names. Its partition is the released bank of the same grade
+``build/handoff/l2f_top_1100_b/`` under the same cell names. Its partition is revision A's bank of the same grade
 (``build/handoff/l2f_bank/``, ``build/handoff/l2f_bank_1100/``).
 
 What differs at the pins is the completion order and, in shift mode, one chain. The three new registers join chain
-23, which becomes three flops longer in the top (477 against 474) and changes its polarity: it inverts now, and did
-not in revision A. Every other chain keeps its length and polarity. The outside delays, budgets, latencies and
-clocks are unchanged; the port registers' clock arrival and the power of revision B are in ``runs/signoff-b-01.rst``.
-
-Revision B of the 1,100 MHz part is not signed off: its setup at SS misses by 13.3 ps on three ends from the
-command port to the stream queues' ready registers (``l2f_top_1100_b:slack`` in ``signoff/pending``,
-``runs/eco-b-1100.rst``). A chip that needs revision B's order at 1,100 MHz should take that miss into account.
+20 of the 1,000 MHz part and chain 23 of the grade, which become three flops longer in the top (474 against 471)
+and change their polarity: they do not invert, and did in revision A. Every other chain keeps its length and
+polarity. The outside delays, budgets, latencies and clocks are unchanged; the port registers' clock arrival and the
+power of revision B are in ``runs/signoff-08.rst``.
 
 What stays open
 ---------------
 
 - The sign-off's static drop check at the top reads about 11.7% on VDD against 2.4%, because it draws each bank's
   current at one column of the bank's M6 pins (``signoff/pending``). The project's own analysis, with the current
-  spread along the pins, reads 1.55% on VDD and 2.07% on VSS, and 2.55% for both levels together against 3%.
+  spread along the pins, reads 1.548% on VDD and 2.076% on VSS, and 2.55% for both levels together against 3%.
 - The design-rule deck runs on windows that the sign-off draws (280 of 1,400 at the top, 52 of 260 in a bank), not
   on the whole layout. The top's M4 clearance to the banks' wires at their pin edges, where one fault was found,
   is checked over the whole die by ``make strip-clearance``.

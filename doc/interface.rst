@@ -344,10 +344,10 @@ and nothing else at the ports differs between them.
      - Parts
      - Order
    * - A
-     - release 1.1 and earlier, both parts
+     - releases 1.0 to 1.3, both parts
      - lowest stream number first; the absent-stream slot counts as stream 8
    * - B
-     - release 1.2, both parts
+     - releases 1.2 and 1.3, both parts
      - in turn: stream 0, 1 and so on to ``STREAMS`` - 1, then the absent-stream slot, then stream 0 again. The
        first in turn is the entry after the one whose fence completed last, and stream 0 after a core reset.
 

@@ -91,3 +91,6 @@ eco-b-01,l2f_top,revision B trial ECO on top-19 (frozen check and a sign-off sto
 eco-b-1100,l2f_top,revision B ECO on top-1100-02: four attempts at setup on the queues' ready registers (best shown),-13.3,-0.023,13.8,-,-,-,53035,107b97f
 signoff-b-01,l2f_top,revision B sign-off (1000 MHz: OPEN on ir alone; 1100 MHz: OPEN on ir and setup),32.2/-13.3,0/-0.023,13.2/13.8,-,0,8219.1/8115.5,53601/53035,dd87bce
 release-1.2,both,release run of both parts in both revisions from a clean checkout (revision A: record and lock pass at all four levels, final DEFs equal release 1.1's; l2f_top_b OPEN on ir with record passing; l2f_top_1100_b FAIL on record for want of its rows in d140b1d; open on ir and setup),27.3/22.4/32.2/-13.3,0/0/0/-0.023,13.2/13.8/13.2/13.8,-,0,-,-,d140b1d
+top-20,l2f_top,final on bank-31 with the line generator's change (slack check of sign-off),36.1,0,13.2,60 over adjusted capacity,0,8177,54151,c05186f
+top-1100-03,l2f_top,final on bank-1100-02 with the line generator's change (slack check of sign-off),21.4,0,14.7,49 over adjusted capacity,0,8130,53614,c05186f
+signoff-08,both,sign-off of both parts in both revisions (banks PASS; all four tops OPEN on the ir fault alone; own scripts pass),36.1/24.5/21.4/9.2,0,13.2/10.7/14.7/14.7,-,0,8177/8204/8130/8156,54151/-/53614/-,c05186f

@@ -12,65 +12,53 @@ four banks of 256 lines. The macro holds four instances of the hardened bank par
 The specification is [doc/specification.rst](doc/specification.rst) with the port and register behaviour in
 [doc/interface.rst](doc/interface.rst).
 
-## Release 1.2
+## Status
 
-Release 1.2 holds both parts of the macro, the 1,000 MHz part and the 1,100 MHz speed grade, each in two
-revisions. Revision A is release 1.1 as it was: `make signoff` and `make signoff-1100` still rebuild it from the
-committed RTL to its released final DEFs. Revision B changes the order in which fences that are ready in the same
-cycle complete, from lowest stream first to in turn over the streams and the absent-stream slot, so that a ready
-fence waits at most `STREAMS` cycles ([doc/interface.rst](doc/interface.rst), "Fences and the completion port").
-It is made as an ECO on each part's released routed top, with every released cell in place, from the patches in
-`eco/` ([doc/eco.rst](doc/eco.rst)); the banks are the released ones. `make signoff` and `make signoff-1100` go on
-from their part's revision A into its revision B, and `make signoff-b` and `make signoff-1100-b` run revision B
-alone on an existing build.
+Both parts of the macro, the 1,000 MHz part and the 1,100 MHz speed grade, are built in two revisions from commit
+c05186f, and the figures below come from its sign-off run signoff-08 ([runs/signoff-08.rst](runs/signoff-08.rst)),
+`make signoff-record` and `make signoff-1100-record` in a build folder that started empty. Revision A is the
+committed RTL through the whole flow. Revision B changes the order in which fences that are ready in the same cycle
+complete, from lowest stream first to in turn over the streams and the absent-stream slot, so that a ready fence
+waits at most `STREAMS` cycles ([doc/interface.rst](doc/interface.rst), "Fences and the completion port"). It is
+an ECO on each part's routed revision A top, with every revision A cell in place, from the patches in `eco/`
+([doc/eco.rst](doc/eco.rst)); the banks are revision A's. `make signoff` and `make signoff-1100` go on from their
+part's revision A into its revision B, and `make signoff-b` and `make signoff-1100-b` run revision B alone on an
+existing build.
 
 | Part | Revision | Level | Sign-off verdict | What is open |
 |---|---|---|---|---|
-| 1,000 MHz | A | `l2f_bank` (bank-31) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
-| 1,000 MHz | A | `l2f_top` (top-19) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top:ir`) |
-| 1,000 MHz | B | `l2f_top_b` (signoff-b-01) | SIGNOFF OPEN (29 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` only (`l2f_top_b:ir`) |
-| 1,100 MHz | A | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS** (29 checks pass), with its locked outline goal | nothing |
-| 1,100 MHz | A | `l2f_top_1100` (top-1100-02) | SIGNOFF OPEN (29 checks pass) | `ir` only (`l2f_top_1100:ir`) |
-| 1,100 MHz | B | `l2f_top_1100_b` (signoff-b-01) | SIGNOFF OPEN (28 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` (`l2f_top_1100_b:ir`) and setup, 13.3 ps short on three ends (`l2f_top_1100_b:slack`) |
+| 1,000 MHz | A | `l2f_bank` (bank-31) | **SIGNOFF PASS** (28 checks pass), with its locked outline goal | nothing |
+| 1,000 MHz | A | `l2f_top` (top-20) | SIGNOFF OPEN (28 checks pass) | `ir` only (`l2f_top:ir`) |
+| 1,000 MHz | B | `l2f_top_b` | SIGNOFF OPEN (29 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` only (`l2f_top_b:ir`) |
+| 1,100 MHz | A | `l2f_bank_1100` (bank-1100-02) | **SIGNOFF PASS** (28 checks pass), with its locked outline goal | nothing |
+| 1,100 MHz | A | `l2f_top_1100` (top-1100-03) | SIGNOFF OPEN (28 checks pass) | `ir` only (`l2f_top_1100:ir`) |
+| 1,100 MHz | B | `l2f_top_1100_b` | SIGNOFF OPEN (29 checks pass, `frozen`, `equiv` and `rtl` among them) | `ir` only (`l2f_top_1100_b:ir`) |
 
-Both partitions are signed off; no macro is, while its `ir` item stays open on a fault of the sign-off command
-(`tool:` rows in `signoff/pending`): the check draws each bank's current at one column of the bank's pins and reads
-11.65% (1,000 MHz) and 12.77% (1,100 MHz) on VDD against 2.4% on the released layouts. The own analysis
-`make ir-top`, with each bank's current spread along its pins, stands in for it on every top. Revision B of the
-grade also misses setup at SS by 13.3 ps from the command port to the stream queues' ready registers, after four
-attempts ([runs/eco-b-1100.rst](runs/eco-b-1100.rst)); it is not signed off and stands with that figure. Revision
-B's ECO figures and own scripts are in [runs/signoff-b-01.rst](runs/signoff-b-01.rst), the ECO's trial in
-[runs/eco-b-01.rst](runs/eco-b-01.rst).
+Every own script passes on all four builds. Both partitions are signed off; no macro is, while its `ir` item stays
+open on a fault of the sign-off command (`tool:` rows in `signoff/pending`): the check draws each bank's current at
+one column of the bank's pins and reads 11.66% (1,000 MHz) and 12.78% (1,100 MHz) on VDD against 2.4%, tried again
+on sign-off 1.6d in this run. The own analysis `make ir-top`, with each bank's current spread along its pins, stands
+in for it on every top: 2.076% and 2.275% on VSS, the worse rail.
 
-The release run of 1.2 (`runs/release-1.2.rst`), `make signoff` and `make signoff-1100` side by side from a clean
-checkout of commit d140b1d in an empty build folder beside the locked files, rebuilt revision A of both parts to
-release 1.1's final DEFs byte for byte with the same verdicts and `record` passing at all four levels, and revision
-B of both parts to the final DEFs of signoff-b-01. `l2f_top_b` reproduced its record and is open on `ir` alone,
-with every own script passing. `l2f_top_1100_b` gave the figures of signoff-b-01 but failed `record`, since its rows
-were committed (dd87bce) after that run began; its own scripts stopped at `flat`, which fails on the same setup miss.
+The line generator writes one 128-byte line per cycle across the rows and planes of a descriptor, so a
+three-dimensional fill runs at the contiguous fill's rate (`bench_row_fill_lines_per_kcycle`, 1,000 on all four
+tops). That change is in the top's RTL, so both parts' tops were laid out again with the committed flow and
+settings (top-20, top-1100-03, [runs/top-20.rst](runs/top-20.rst)), and revision B was made again on them by the
+same ECO scripts. Release 1.2 (commit d140b1d) and earlier releases rebuild from their own commits; their tops leave
+one cycle without a line at every change of row. The partition's shift-mode constraints hold the scan outputs for
+53 ps, as its functional ones do, and both banks meet that unchanged.
 
-The picture below shows revision B's change on the 1,000 MHz part's released top: the change's cells in red among
-the released ones, over the area that holds nine tenths of them (`make image-eco-top REV=b`).
-
-<img src="doc/images/l2f_top_b_change.png" width="120" alt="revision B's new cells among the released cells of l2f_top">
-
-### Release 1.1
-
-Release 1.1 (commit 0595ed9) holds revision A of both parts, built from one RTL. Its release run
-(`runs/release-1.1.rst`), `make signoff` and `make signoff-1100` from a clean checkout of that commit in a fresh
-build folder, rebuilt both parts and reproduced the recorded figures of signoff-07 (1,000 MHz, commit 7ed0b79) and
-signoff-1100-01 (1,100 MHz, commit 1d0a900) at every level (the sign-off command's `record` check), with the
-`lock` check passing at every level. The 1,000 MHz part rebuilt to the final DEFs of release 1.0 byte for byte.
-Every own script passed on both parts: scan shift through all 8 bank and 48 top chains, the four-state reset
-check, flat timing over both levels at both corners in both modes with every port of the four bank instances
-within its budget, the top's static drop (VSS, the worse rail: 2.07% and 2.273%), every target that the sign-off
-command does not measure, and the top's M4 clearance to the banks' wires at their pin edges.
-
-The picture at the top is the 1,000 MHz part's routed top (top-19); the grade's (top-1100-02) is
+The picture at the top is the 1,000 MHz part's routed top (top-20); the grade's (top-1100-03) is
 [doc/images/l2f_top_1100_routed.png](doc/images/l2f_top_1100_routed.png), made by `make image-routed-top GRADE=1100`.
-The grade needed no change to the RTL, the layout scripts or their settings: its constraints have the shorter
-periods and, in the partition, the one rebudget of the grade (500 ps on the request's control fields and the
-acknowledgements, from the grade's first flat run; `runs/grade-1100-01.rst`, `doc/budgets.rst`).
+The picture below shows revision B's change on the 1,000 MHz part's top: the change's cells in red among revision
+A's, over the area that holds nine tenths of them (`make image-eco-top REV=b`).
+
+<img src="doc/images/l2f_top_b_change.png" width="120" alt="revision B's new cells among the revision A cells of l2f_top">
+
+Releases: 1.2 (commit d140b1d, [runs/release-1.2.rst](runs/release-1.2.rst)) added revision B on release 1.1's
+tops; 1.1 (commit 0595ed9, [runs/release-1.1.rst](runs/release-1.1.rst)) added the grade; 1.0 the 1,000 MHz part.
+Each release run rebuilt its parts from a clean checkout in an empty build folder (their records say what
+compared and what did not). No release run from a clean checkout has compared signoff-08's records yet.
 
 Known weaknesses, each written down where it stands:
 
@@ -100,39 +88,46 @@ Known weaknesses, each written down where it stands:
   166 cycles there (`doc/verification.rst`). The bench holds a fence to the bound only where the traffic fixes the
   cycle in which it becomes ready, so the `contention` run checks none. The Murphi model of revision B is checked
   with two streams.
-- The grade's top stands at 2.273% of static drop on VSS against 2.4% in the own analysis, and its SLVT share is
-  0.9%: the grade closed without the faster cells, which remain the first reserve for a later speed-up.
+- The grade's top stands at 2.275% of static drop on VSS against 2.4% in the own analysis, and its SLVT share is
+  0.7%: the grade closed without the faster cells, which remain the first reserve for a later speed-up. Revision B
+  of the grade meets setup with 9.2 ps to spare, on the path from the command port to the queues' ready registers
+  that missed by 13.3 ps on release 1.2's top.
+- The sign-off's bench times the fill rate across rows on one-line rows only. Rows of two and of half a line, ragged
+  and overlapping rows, plane changes and footprint stops are held to one line per cycle by the line generator's
+  unit bench alone, at that module's ports (`make line-gen-rate`); with `line_space` drawn at random it counts gaps
+  without judging them.
 
 The RTL is frozen as of commit fbd666c; a later change needs a reason from a report, a review or a failing test.
+The line generator was changed after it (commit b69afb4) because the locked bench's row-fill goal failed at 500.
 The partition's outline, die 127.818 x 190.350 um (24,330.2 um²) with a core of 125.658 x 188.190 um, is a locked
 goal of both parts' sign-off.
 
 ## Targets and results
 
-Figures from signoff-07 for the 1,000 MHz part and signoff-1100-01 for the grade, each reproduced by the release
-run of 1.1, unless a row names another source. Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a
+Figures from signoff-08 for both parts (commit c05186f), unless a row names another source. Figures that rest on the SRAM macros' abstract or their typical-only timing model (every path through a
 macro, power, static drop) are estimates.
 
 | Target | Specification | 1,000 MHz part | 1,100 MHz grade | Source |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz; 1,100 MHz for the grade | met: setup +52.0 ps (bank, SS), +27.3 ps (top, SS) | met: setup +41.7 ps (bank, SS), +22.4 ps (top, SS) | sign-off `slack` |
+| Core clock | 1.0 GHz; 1,100 MHz for the grade | met: setup +52.0 ps (bank, SS), +36.1 ps (top, SS) | met: setup +41.7 ps (bank, SS), +21.4 ps (top, SS) | sign-off `slack` |
 | Register clock | half the core clock, synchronous | met; 100 ps pin skew added on crossing paths | met, the same | sign-off `slack` (top) |
-| Hold at SS and FF | 8 ps uncertainty | met: +13.8 ps (bank), +13.2 ps (top) | met: +10.5 ps (bank), +13.8 ps (top) | sign-off `slack` |
-| Flat timing, both levels | closes at both corners | met: setup +27.0 ps SS, hold +13.2 ps FF, both modes | met: setup +20.4 ps SS, hold +13.8 ps FF, both modes | flat run (`make flat`) |
-| Port registers' clock, both levels | within 30 ps of the mean | 17.3 ps (SS), 14.9 ps (FF) | 17.7 ps (SS), 12.6 ps (FF) | `make targets` on the flat run |
-| Partition budgets | one rebudget from the flat run, closed again in all four placements | rebudgeted from flat-02; every port within its budget at SS and FF (closest: write data 579.1 ps against 670 at SS) | rebudgeted from flat-1100-01; every port within its budget at SS and FF (closest: response valid 562.3 ps against 625 at SS) | `make flat`, `doc/budgets.rst` |
+| Hold at SS and FF | 8 ps uncertainty | met: +13.8 ps (bank), +13.2 ps (top) | met: +10.5 ps (bank), +14.7 ps (top) | sign-off `slack` |
+| Flat timing, both levels | closes at both corners | met: setup +36.1 ps SS, hold +13.2 ps FF, both modes | met: setup +20.0 ps SS, hold +14.1 ps FF, both modes | flat run (`make flat`) |
+| Port registers' clock, both levels | within 30 ps of the mean | 19.1 ps (SS), 15.5 ps (FF) | 15.5 ps (SS), 9.5 ps (FF) | `make targets` on the flat run |
+| Partition budgets | one rebudget from the flat run, closed again in all four placements | rebudgeted from flat-02; every port within its budget at SS and FF (closest: scan inputs 24.7 ps against 20 at FF, response valid 612.1 ps against 625 at SS) | rebudgeted from flat-1100-01; every port within its budget at SS and FF (closest: request sector 30.2 ps against 20 at FF) | `make flat`, `doc/budgets.rst` |
 | Read latency | at most 7 cycles | 6 | 6 | bench, `bench_read_latency_cycles` |
 | Contiguous fill | 1 line per cycle | 1,000 lines per 1,000 cycles | 1,000 lines per 1,000 cycles | bench, `bench_fill_lines_per_kcycle` |
+| Fill across rows | 1 line per cycle | 1,000 lines per 1,000 cycles on one-line rows; every shape of the unit bench without a gap | the same | bench, `bench_row_fill_lines_per_kcycle`; `make line-gen-rate` |
 | Partition outline | about 1.4 to 1, 53% start | 1.50 to 1 (the band between the macro rows needs 20 um), 53.0% start, 55.5% routed | the same outline | `make targets` |
 | Channels between partitions | at most 12 um | 5.106 um | 5.106 um | `make targets` |
 | Partition layers | M1 to M6, every third M6 track free | met: 0 of 992 reserved tracks used | met | `make targets` |
 | Top layers | to M7 | met | met | sign-off `routing` (top) |
 | Static drop, partition | 0.6% | 0.47% (VDD), 0.44% (VSS) | 0.52% | sign-off `ir` (bank) |
-| Static drop, top | 2.4% | 2.07% on VSS, 1.55% on VDD (own analysis); the sign-off's check reads 11.65% (listed with `tool:`) | 2.273% on VSS, 1.695% on VDD (own analysis); the sign-off's check reads 12.77% (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
+| Static drop, top | 2.4% | 2.076% on VSS, 1.548% on VDD (own analysis); the sign-off's check reads 11.66% (listed with `tool:`) | 2.275% on VSS, 1.696% on VDD (own analysis); the sign-off's check reads 12.78% (listed with `tool:`) | `make ir-top`, sign-off `ir` (top) |
 | Static drop, both levels | 3% per rail | 2.55% | 2.79% | `make targets` |
-| SLVT share | at most 25% | 0.2% (bank), 0.2% (top) | 0.1% (bank), 0.9% (top) | `make targets` |
-| Cells | about 100,000 placed | 86,670 placed, 108,249 in the final layout: 53,337 top and 4 x 13,728 bank (`doc/specification.rst`, Size) | 52,659 top and 4 x 14,035 bank in the final layout | final DEFs |
-| Power | 3.5 mW a macro at full rate at 1.0 GHz, 3.85 mW at 1.1 GHz | 239.0 mW at TT, 55.45 mW a bank | 261.33 mW at TT, 60.78 mW a bank | sign-off `power` |
+| SLVT share | at most 25% | 0.2% (bank), 0.4% (top) | 0.1% (bank), 0.7% (top) | `make targets` |
+| Cells | about 100,000 placed | 86,727 placed, 109,063 in the final layout: 54,151 top and 4 x 13,728 bank (`doc/specification.rst`, Size) | 53,614 top and 4 x 14,035 bank in the final layout | final DEFs |
+| Power | 3.5 mW a macro at full rate at 1.0 GHz, 3.85 mW at 1.1 GHz | 238.99 mW at TT, 55.50 mW a bank | 261.44 mW at TT, 60.83 mW a bank | sign-off `power` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | top 100% and 100%, bank 96.7% (29 of 30; mutant 9 survives, as in the 1,000 MHz part) and 100% | sign-off `mutants`, `doc/verification.rst` |
 | DRC, LVS | no class beyond a stock block's | pass at both levels, on the sampled windows (52 of 260 in the bank, 280 of 1,400 at the top); the top's M4 clearance to the banks' pin edges over the whole die | pass at both levels, on the same sampled windows and clearance check | sign-off `drc`, `lvs`, `make strip-clearance` |
@@ -142,26 +137,26 @@ macro, power, static drop) are estimates.
 
 ### Revision B
 
-Figures of revision B from signoff-b-01 (recorded at commits d140b1d and dd87bce, `runs/signoff-b-01.rst`): the
-sign-off command on each part's revision B top and the own scripts with `REV=b`. Every target not listed here is measured on the same
-released bank and the same outline, pins, grid and clock tree, as in the table above.
+Figures of revision B from signoff-08 (`runs/signoff-08.rst`): the sign-off command on each part's revision B top
+and the own scripts with `REV=b`. Every target not listed here is measured on the same bank and the same outline,
+pins, grid and clock tree as revision A, in the table above.
 
 | Target | Specification | 1,000 MHz part, revision B | 1,100 MHz grade, revision B | Source |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz; 1,100 MHz for the grade | met: setup +32.2 ps (top, SS) | **missed**: setup -13.3 ps on 3 ends, `cmd_data[4]` to `u_fill.queue[1].u_queue.ready_reg` | sign-off `slack` |
-| Hold at SS and FF | 8 ps uncertainty | met: +13.2 ps | met: +13.8 ps | sign-off `slack` |
-| Flat timing, both levels | closes at both corners | met: setup +30.7 ps SS, hold +13.2 ps FF, every bank port within its budget | setup -15.4 ps SS on the same ends, hold +13.8 ps FF, every bank port within its budget | `make flat REV=b` |
-| Port registers' clock | within 30 ps of the mean | 17.3 ps (SS), 14.9 ps (FF) | 17.7 ps (SS), 12.7 ps (FF) | `make targets REV=b` |
+| Core clock | 1.0 GHz; 1,100 MHz for the grade | met: setup +24.5 ps (top, SS) | met: setup +9.2 ps (top, SS) | sign-off `slack` |
+| Hold at SS and FF | 8 ps uncertainty | met: +10.7 ps | met: +14.7 ps | sign-off `slack` |
+| Flat timing, both levels | closes at both corners | met: setup +25.1 ps SS, hold +10.8 ps FF, every bank port within its budget | met: setup +7.7 ps SS, hold +14.1 ps FF, every bank port within its budget | `make flat REV=b` |
 | Completion bound | a ready fence chosen within `STREAMS` + 1 cycles | held in every run of revision B's bench, longest wait 4 cycles in `fence_rotation`; Murphi invariant holds | the same bench and model | bench, `make model-b` |
-| Read latency, contiguous fill | at most 7 cycles; 1 line per cycle | 6; 1,000 lines per 1,000 cycles | 6; 1,000 lines per 1,000 cycles | bench |
-| Static drop, top | 2.4% | 2.074% on VSS (own analysis); the sign-off's check reads 11.65% (`tool:`) | 2.273% on VSS (own analysis); the sign-off's check reads 12.77% (`tool:`) | `make ir-top REV=b`, sign-off `ir` |
-| SLVT share | at most 25% | 0.3% (top) | 1.3% (top) | `make targets REV=b` |
-| Power | 3.5 mW a macro at 1.0 GHz, 3.85 mW at 1.1 GHz | 239.01 mW at TT | 261.36 mW at TT | sign-off `power` |
-| Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; all mutants caught | 100% lines and branches; all mutants caught | sign-off `coverage`, `mutants` |
+| Read latency, fills | at most 7 cycles; 1 line per cycle, across rows too | 6; 1,000 and 1,000 lines per 1,000 cycles | 6; 1,000 and 1,000 lines per 1,000 cycles | bench |
+| Port registers' clock | within 30 ps of the mean | 19.1 ps (SS), 15.5 ps (FF) | 15.5 ps (SS), 9.5 ps (FF) | `make targets REV=b` |
+| Static drop, top | 2.4% | 2.076% on VSS (own analysis); the sign-off's check reads 11.66% (`tool:`) | 2.275% on VSS (own analysis); the sign-off's check reads 12.78% (`tool:`) | `make ir-top REV=b`, sign-off `ir` |
+| SLVT share | at most 25% | 0.6% (top) | 1.1% (top) | `make targets REV=b` |
+| Power | 3.5 mW a macro at 1.0 GHz, 3.85 mW at 1.1 GHz | 239.02 mW at TT | 261.46 mW at TT | sign-off `power` |
+| Coverage, mutants | 90%; 26 of 30 | 100% lines and branches; 30 of 30 and 20 of 20 caught | 100% lines and branches; 30 of 30 and 20 of 20 caught | sign-off `coverage`, `mutants` |
 | ECO: start cells moved, resized | none | 0, 0 | 0, 0 | sign-off `frozen` |
-| ECO: cells added, removed, nets rerouted | at most 814 / 163 / 1,520 (1,000 MHz), 830 / 190 / 1,536 (grade) | 427 / 163 / 1,069 | 566 / 190 / 1,253 | sign-off `frozen`, `goals` |
+| ECO: cells added, removed, nets rerouted | at most 822 / 159 / 1,528 (1,000 MHz), 808 / 183 / 1,514 (grade) | 444 / 159 / 1,063 | 446 / 183 / 1,088 | sign-off `frozen`, `goals` |
 | Equivalence | the ECO'd netlist equals the resynthesized revision B | `equiv` and `rtl` pass | `equiv` and `rtl` pass | sign-off |
-| Scan | every chain shifts | 48 top chains; chain 23 now 477 flops and inverting | the same | `make scan-sim REV=b` |
+| Scan | every chain shifts | 48 top chains; chain 20 now 474 flops and not inverting | 48 top chains; chain 23 now 474 flops and not inverting | `make scan-sim REV=b` |
 
 ## Hand-off
 
