@@ -80,7 +80,7 @@ Known weaknesses, each written down where it stands:
   held at 1 and left half the bank's registers untimed in shift mode; with the copies the bank's shift case compares
   1,464 ports and the top's 1,875 (`runs/review-1.1-findings.rst`). It is shown failing on a far `clk` reference
   and on a far `axil_clk` reference (`make handoff-sdc-fails`).
-- Revision B's ECO takes each changed register's whole cone from the revised netlist, beside the released logic
+- Revision B's ECO takes each changed register's whole cone from the revised netlist, beside revision A's logic
   that other registers still read, so it adds about 400 cells for a change whose arbiter alone is far smaller
   (`doc/eco.rst`).
 - Revision B's directed test on revision A's RTL cannot hold a ready fence on stream 0 in every cycle, since the
@@ -170,7 +170,7 @@ insertion delay, resets, port budgets, scan, power, and what stays open).
 | `build/handoff/l2f_top/` | the hard macro: `l2f_top.gds` with the banks merged, abstract `l2f_top.lef` with the M9 supply straps as pins, `l2f_top_ss.lib`, `l2f_top_ff.lib`, `l2f_top_tt.lib` (one session a corner, no driving cell), `l2f_top.v`, `l2f_top.spef`, `l2f_top.sdc` and `l2f_top_shift.sdc` |
 | `build/handoff/l2f_bank/` | the partition: `l2f_bank.gds`, abstract `l2f_bank.lef` with the reserved M6 tracks free, Liberty at SS, FF and TT, `l2f_bank.v`, `l2f_bank.spef`, and its constraints with the final budget, `l2f_bank.sdc` and `l2f_bank_shift.sdc` |
 | `build/handoff/l2f_top_1100/`, `build/handoff/l2f_bank_1100/` | the same views of the 1,100 MHz grade, under the same names |
-| `build/handoff/l2f_top_b/`, `build/handoff/l2f_top_1100_b/` | revision B's macro of each part, the same views under the same names; its bank is the released one of the same part |
+| `build/handoff/l2f_top_b/`, `build/handoff/l2f_top_1100_b/` | revision B's macro of each part, the same views under the same names; its bank is revision A's of the same part |
 
 The hand-off constraints are the committed ones written out on the final layout, with each port budget's reference
 (the mean clock arrival at the port registers, which the committed files take from the sign-off command's
@@ -201,10 +201,10 @@ failure on a bad reference, the floorplan check and the M4 clearance check on it
 | `make signoff` | every level to GDS and the hand-off folder, then the sign-off command on the bank and on the top, comparing their figures with `runs/signoff.csv`, then the own scripts |
 | `make signoff-record` | the same, renewing `runs/signoff.csv`; run only after a change that moves the figures, and committed with its reason |
 | `make signoff-1100`, `make signoff-1100-record` | the same for the 1,100 MHz grade, in its own build folders; any other target builds the grade with `GRADE=1100` |
-| `make signoff-b`, `make signoff-1100-b` | revision B alone, on an existing build of the released part: the ECO on the released top, its views and hand-off folder, the sign-off command on the revision B top and the own scripts; any other target builds revision B with `REV=b` (`make eco-src` applies the patches in `eco/` to copies) |
+| `make signoff-b`, `make signoff-1100-b` | revision B alone, on an existing build of the part's revision A: the ECO on revision A's top, its views and hand-off folder, the sign-off command on the revision B top and the own scripts; any other target builds revision B with `REV=b` (`make eco-src` applies the patches in `eco/` to copies) |
 | `make handoff` | the hand-off views of both parts in both revisions under `build/handoff/` |
 | `make scan-sim xcheck flat ir-top targets strip-clearance handoff-sdc` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges, the hand-off constraints' port slacks against the committed constraints'; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
-| `make model`, `make model-b`, `make model-b-fails` | the Murphi models of the fence protocol and the bank pipeline, revision B's fence model, and that model failing with the released order (outside CI; needs rumur) |
+| `make model`, `make model-b`, `make model-b-fails` | the Murphi models of the fence protocol and the bank pipeline, revision B's fence model, and that model failing with revision A's order (outside CI; needs rumur) |
 
 `build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and
 builds repeat exactly from any checkout and build folder: four builds in two checkouts and four folders gave the
