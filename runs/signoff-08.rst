@@ -117,4 +117,4 @@ it, whose command-port logic was placed again. The own flat run reads that path 
 Revision B's three new scan flops join chain 20 of the 1,000 MHz part and chain 23 of the grade, each 474 flops
 and no longer inverting; every other chain keeps revision A's length (470 or 471 flops, 59 on ``axil_clk``).
 
-Not run here: a release run from a clean checkout comparing these records.
+A release run from a clean checkout compared these records (`runs/release-1.3.rst`).

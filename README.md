@@ -58,7 +58,11 @@ A's, over the area that holds nine tenths of them (`make image-eco-top REV=b`).
 Releases: 1.2 (commit d140b1d, [runs/release-1.2.rst](runs/release-1.2.rst)) added revision B on release 1.1's
 tops; 1.1 (commit 0595ed9, [runs/release-1.1.rst](runs/release-1.1.rst)) added the grade; 1.0 the 1,000 MHz part.
 Each release run rebuilt its parts from a clean checkout in an empty build folder (their records say what
-compared and what did not). No release run from a clean checkout has compared signoff-08's records yet.
+compared and what did not). The release run of signoff-08's records ([runs/release-1.3.rst](runs/release-1.3.rst)),
+`make signoff` and `make signoff-1100` from a clean checkout of commit 631e3a1, rebuilt every level of both parts in
+both revisions to signoff-08's final DEFs byte for byte, with `record` and `lock` passing at all six levels and the
+same verdicts. Every own script passed on revision A; on revision B all but the hand-off constraints' check, which
+had not finished when the run was recorded, passed.
 
 Known weaknesses, each written down where it stands:
 
