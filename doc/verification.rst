@@ -482,7 +482,7 @@ Limits
 * The exact edge at which an error bit or the first-error record is set is not checked, only the window that the
   specification gives. The rule that a stop wins over an acceptance error in the same cycle is not shown.
 * A clear pulse that lasted two cycles would only move the point where errors start to survive, which the clear
-  sweep prints but cannot judge, because the latency from a drop to its error bit is not specified.
+  sweep prints but does not judge.
 * The reservation of the write bus for an aged line is not measured. The aging threshold is measured by the
   spacing of the delayed reads, but the first delayed read only against the fill's acceptance, which in this design
   comes 14 cycles before its first line is offered. A first line alone that aged up to 14 cycles early would pass.
@@ -647,8 +647,8 @@ On a copy of revision B's RTL whose turn is not reset, ``+test=fence_rotation`` 
 1,768), where stream 2's fence leaves before stream 1's, and passes its other sections.
 
 Not checked: a fence behind a fill gets no ready edge, so only its order relative to tracked fences is
-checked, and ``+test=contention`` tracks none. The delay of 5 edges is taken from the design, not from the
-specification. The four-state simulator ran only ``+test=fence_rotation``.
+checked, and ``+test=contention`` tracks none. The delay of 5 edges is the one that the interface specification
+gives for a fence with no other fence ready. The four-state simulator ran only ``+test=fence_rotation``.
 
 These runs were made before the second RTL patch (``eco/rtl_queue_pop_select.patch``, the queue's pop as a final
 select, whose function is the same) was added. The sign-off runs of revision B (``runs/signoff-b-01.rst``) run this
