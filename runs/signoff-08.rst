@@ -29,6 +29,9 @@ and signoff-1100-01 (+52.0 and +13.8 ps, +41.7 and +10.5 ps).
 The ``ir`` check was tried again on all four tops and fails as before, on the same fault: 11.662% on VDD at
 ``u_bank1`` (1,000 MHz) and 12.783% (grade), with each bank's current entering the grid at its centre column.
 ``make ir-top`` reads 2.076% and 2.275% on VSS, the worse rail, against 2.4%. The pending rows carry these figures.
+Run once more alone on the same layouts (``signoff run signoff/l2f_top.toml --only ir`` and the same for
+``l2f_top_1100``, sign-off 1.6d, about 10 minutes each), the check gave the same figures to the last digit on both
+rails of both parts (11.662% and 10.528%, 12.783% and 11.54%), so the rows stand unchanged.
 
 Figures
 -------
