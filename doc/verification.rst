@@ -335,14 +335,16 @@ to the edge that loads its sector into the top's output register, that is, the e
 Line generator
 --------------
 
-``tests/cases/line_gen_rate.sv`` drives ``l2f_line_gen`` alone, with ``line_space`` held high, and checks each
-line's address, mask, partial flag, stream and data bytes against a list built from the row formula of
-:doc:`interface` (Fill expansion). From a descriptor's first line to its last, a line must be written in every
-cycle, across rows and planes. Its cases are rows of one, two and half a line, ragged and overlapping rows, planes
-of one row, a footprint stop at the first, a later and a plane's row, memsets, value lengths of 3, 7 and 12, and one
-run with ``line_space`` drawn at random, where gaps are counted but not judged. ``make line-gen-rate`` runs it and
-``make line-gen-rate-fails`` shows it failing when one line is taken out of its list. On the line generator of
-release 1.2 it fails 11 of its 15 cases, with one cycle without a line at each change of row or plane.
+``tests/cases/line_gen_rate.sv`` drives ``l2f_line_gen`` alone and checks each line's address, mask, partial
+flag, stream and data bytes against a list built from the row formula of :doc:`interface` (Fill expansion). From a
+descriptor's first line to its last, a line must be written in every cycle in which ``line_space`` is high, across
+rows and planes. Its cases are rows of one, two and half a line, ragged and overlapping rows, planes of one row, a
+footprint stop at the first, a later and a plane's row, memsets, value lengths of 3, 7 and 12, and a 3D fill; each
+runs with ``line_space`` held high and again with it drawn at random (low in about a quarter of the cycles), 29
+cases in all. ``make line-gen-rate`` runs it. ``make line-gen-rate-fails`` shows it failing when one line is taken
+out of its list, and when ``line_space`` is withheld from the generator in every fifth cycle while the bench still
+counts it, where a case under random ``line_space`` fails on its gaps alone. On the line generator of release 1.2
+it fails 23 of its 29 cases, with one cycle without a line at each change of row or plane.
 
 Mutants
 -------

@@ -44,6 +44,17 @@ module line_gen_rate;
   logic [127:0] start_value = '0;
   logic         line_space = 1'b0;
 
+  // The generator sees line_space as the bench draws it. With LINE_GEN_RATE_HIDE_SPACE it is withheld from the
+  // generator in every fifth cycle while the bench still counts it as space, so that every case must show gaps.
+  logic [2:0]   hide_count = '0;
+  always @(posedge clk)
+    hide_count <= (hide_count == 3'd4) ? 3'd0 : hide_count + 3'd1;
+`ifdef LINE_GEN_RATE_HIDE_SPACE
+  wire          dut_space = line_space & (hide_count != 3'd4);
+`else
+  wire          dut_space = line_space;
+`endif
+
   wire          idle;
   wire [2:0]    stream;
   wire          stop_valid;
@@ -73,7 +84,7 @@ module line_gen_rate;
     .stream         (stream),
     .stop_valid     (stop_valid),
     .stop_tag       (stop_tag),
-    .line_space     (line_space),
+    .line_space     (dut_space),
     .line_valid     (line_valid),
     .line_address   (line_address),
     .line_data      (line_data),
@@ -284,16 +295,18 @@ module line_gen_rate;
     if (stops != int'(expected_stop))
       report($sformatf("stop_valid pulses %0d, expected %0d", stops, int'(expected_stop)));
 
-    // with line_space held high every cycle from the first line to the last carries a line
+    // every cycle with line_space from the first line to the last carries a line, whether line_space is held high
+    // or drawn at random
     if (seen > 0)
       gaps = space_at_last - seen;
     $display("line_gen_rate: %s lines %0d gaps %0d errors %0d", fill.name, seen, gaps, case_errors);
-    if (case_errors > 0 || (gaps > 0 && !fill.random_space))
+    if (case_errors > 0 || gaps > 0)
       failed_cases++;
     line_space = 1'b1;
   endtask
 
   fill_case cases[$];
+  int       steady_cases;
 
   initial begin
     // name, stream, tag, length, address, X, Y, Z, Y stride, Z stride, random line_space
@@ -312,6 +325,18 @@ module line_gen_rate;
     cases.push_back('{"length_7", 2, 'h1D, 7, 'h0D000, 128, 8, 1, 256, 0, 0});
     cases.push_back('{"length_12", 3, 'h1E, 12, 'h0E000, 128, 4, 3, 128, 1024, 0});
     cases.push_back('{"random_space", 4, 'h1F, 16, 100, 300, 5, 3, 512, 4096, 1});
+
+    // every shape once more with line_space drawn at random
+    steady_cases = cases.size();
+    for (int index = 0; index < steady_cases; index++) begin
+      fill_case random_case;
+      if (cases[index].random_space)
+        continue;
+      random_case = cases[index];
+      random_case.name = {cases[index].name, "_random"};
+      random_case.random_space = 1'b1;
+      cases.push_back(random_case);
+    end
 
     scramble_fields();
     line_space = 1'b1;

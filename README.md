@@ -98,8 +98,8 @@ Known weaknesses, each written down where it stands:
   that missed by 13.3 ps on release 1.2's top.
 - The sign-off's bench times the fill rate across rows on one-line rows only. Rows of two and of half a line, ragged
   and overlapping rows, plane changes and footprint stops are held to one line per cycle by the line generator's
-  unit bench alone, at that module's ports (`make line-gen-rate`); with `line_space` drawn at random it counts gaps
-  without judging them.
+  unit bench alone, at that module's ports (`make line-gen-rate`, each shape with `line_space` held high and drawn
+  at random).
 
 The RTL is frozen as of commit fbd666c; a later change needs a reason from a report, a review or a failing test.
 The line generator was changed after it (commit b69afb4) because the locked bench's row-fill goal failed at 500.
@@ -196,7 +196,8 @@ and revision B's top of both parts, with the patches applied first), its coverag
 (the bank, the top and revision B's top), the bank's flow through placement with its stage checks, the
 equivalence proof of the placed netlist, the early sign-off of all six (each part's bank placed, each top
 synthesized on its part's placed bank views), the line generator's unit bench (`make line-gen-rate`) and its
-failure on a bad reference, the floorplan check and the M4 clearance check on its stand-in cases. Other targets:
+failures on a bad reference and on withheld `line_space`, the floorplan check and the M4 clearance check on its
+stand-in cases. Other targets:
 
 | Target | What it does |
 |---|---|
