@@ -43,10 +43,16 @@ TYP_LIBS := $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),TT) $(call seq_lib,$(
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
 
 # content stamps: $(call stamp,FILE,INPUT FILES,TEXT) keeps in FILE the sha256 of the inputs and of the text,
-# and rewrites it only when that changes, so a stage reruns when its inputs change and not when they are touched
+# and rewrites it only when that changes, so a stage reruns when its inputs change and not when they are touched.
+# An extracted SPEF is hashed without its *DATE line, which holds the time it was written.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(strip $(3))' | sha256sum; } > $(1).new
+	@{ for input in $(2); do \
+	    case $$input in \
+	      *.spef) grep -v '^\*DATE ' $$input | sha256sum | sed "s|-\$$|$$input|";; \
+	      *) sha256sum $$input;; \
+	    esac; \
+	  done; echo '$(strip $(3))' | sha256sum; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
