@@ -94,4 +94,4 @@ release-1.2,both,release run of both parts in both revisions from a clean checko
 top-20,l2f_top,final on bank-31 with the line generator's change (slack check of sign-off),36.1,0,13.2,60 over adjusted capacity,0,8177,54151,c05186f
 top-1100-03,l2f_top,final on bank-1100-02 with the line generator's change (slack check of sign-off),21.4,0,14.7,49 over adjusted capacity,0,8130,53614,c05186f
 signoff-08,both,sign-off of both parts in both revisions (banks PASS; all four tops OPEN on the ir fault alone; own scripts pass),36.1/24.5/21.4/9.2,0,13.2/10.7/14.7/14.7,-,0,8177/8204/8130/8156,54151/-/53614/-,c05186f
-release-1.3,both,release run of signoff-08's records from a clean checkout (record and lock pass at all six levels; banks PASS; four tops OPEN on ir; final DEFs equal signoff-08's; revision B's hand-off constraints' check unfinished when recorded),36.1/21.4/24.5/9.2,0,13.2/14.7/10.7/14.7,-,0,-,-,631e3a1
+release-1.3,both,release run of signoff-08's records from a clean checkout (record and lock pass at all six levels; banks PASS; four tops OPEN on ir; final DEFs equal signoff-08's; revision B's hand-off constraints' check, unfinished when the run stopped, run afterwards from a new clean checkout and passing on both parts),36.1/21.4/24.5/9.2,0,13.2/14.7/10.7/14.7,-,0,-,-,631e3a1

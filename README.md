@@ -61,8 +61,8 @@ Each release run rebuilt its parts from a clean checkout in an empty build folde
 compared and what did not). The release run of signoff-08's records ([runs/release-1.3.rst](runs/release-1.3.rst)),
 `make signoff` and `make signoff-1100` from a clean checkout of commit 631e3a1, rebuilt every level of both parts in
 both revisions to signoff-08's final DEFs byte for byte, with `record` and `lock` passing at all six levels and the
-same verdicts. Every own script passed on revision A; on revision B all but the hand-off constraints' check, which
-had not finished when the run was recorded, passed.
+same verdicts. Every own script passed on both revisions; revision B's hand-off constraints' check, which had not
+finished when the run stopped, was run afterwards in the same build folder from a new clean checkout of 631e3a1.
 
 Known weaknesses, each written down where it stands:
 
