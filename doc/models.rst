@@ -17,7 +17,7 @@ Fence model
 
 * two streams, each with a descriptor queue, an enable bit, a pending flag, a stopped flag and an outstanding count;
 * the absent-stream slot, which takes fences on a stream number at or above ``STREAMS``;
-* one line generator, which takes the head fill of either stream, checks each row as it starts it, and offers one
+* one line generator, which takes the head fill of any stream, checks each row as it starts it, and offers one
   line write per cycle to the scheduler;
 * two banks of one line each, which write a granted line after a latency and raise an acknowledgement on their own
   lane at the write edge;
@@ -38,7 +38,7 @@ flag at completion, which the completion clears.
      - Model
      - Design
    * - Streams
-     - 2 and the absent-stream slot
+     - 2 and the absent-stream slot; 3 in ``make model-streams``
      - ``STREAMS`` (2 to 6) and the slot
    * - Banks and lines
      - 2 banks, one line each
@@ -114,8 +114,9 @@ one.
 
 The fence model leaves out the register file, the error bits and the first-error record, tags and fill data,
 fills of more than two lines or rows, a fill whose first row already leaves the array, and resets, which the
-testbench covers (Design review, R8). The generator may take either stream when both heads are fills, which covers the
-round-robin order of the design and every other order.
+testbench covers (Design review, R8). The generator may take any stream whose head is a fill when it is idle,
+which covers the round-robin order of the design and every other order. ``STREAMS`` is a constant of the model:
+the rule's choice is written for any number of streams, and the runs below use two and three.
 
 These points had to be decided while the model was written:
 
@@ -239,7 +240,8 @@ Running the models
 gcc is missing, when a verifier fails or runs out of time, and when a log has no "No error found" line.
 ``model-broken`` runs ``model`` first, then makes each broken copy of the next section in ``build/model/broken/``,
 and fails unless every copy is changed by its edit and fails with its own message. The targets ``model-b`` and
-``model-b-fails`` run the fence model of revision B, which is described at the end of this chapter.
+``model-b-fails`` run the fence model of revision B, which is described at the end of this chapter, and
+``model-streams`` runs both models with three streams.
 
 .. list-table:: Runs of ``make model``, 4 threads
    :header-rows: 1
@@ -520,8 +522,67 @@ time ``model-b-fails`` took 1 min 37 s to 1 min 41 s in three runs, ``model-b`` 
 stream 1 returns to zero at the end of cycle 5. Fences on stream 0 are accepted in cycles 5, 6 and 7, and each
 completes in the cycle after it was accepted, ahead of the fence on stream 1, which waits 3 cycles.
 
-The model of revision B leaves out what the model of revision A leaves out. With two streams the turn has three
-places, so the design's sizes up to ``STREAMS`` = 6 (a turn of seven places in a 3-bit register) are not checked.
+Three and four streams
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j 3 model-streams`` checks both models with three streams and 2 commands per stream, each copy written
+from the model with ``STREAMS`` and ``BUDGET`` set by ``sed``, with a limit of 90 minutes a run. With three streams
+the turn of revision B has four places.
+
+.. list-table:: Runs of ``make -j 3 model-streams`` on 24 December 2026, 4 threads a run
+   :header-rows: 1
+   :widths: 20 32 14 14 10 10
+
+   * - Run
+     - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``fence_s3``
+     - revision A, 3 streams, 2 commands per stream, without the liveness property
+     - 5,272,588
+     - 50,812,880
+     - 394 s
+     - no error
+   * - ``fence_b_s3``
+     - revision B, 3 streams, 2 commands per stream, without the liveness property
+     - 7,851,376
+     - 72,130,495
+     - 534 s
+     - no error, cover met 91 times
+   * - ``fence_b_s3_live``
+     - revision B, 3 streams, 2 commands per stream, with the liveness property
+     - 7,851,376
+     - 72,130,495
+     - 1,429 s
+     - no error, cover met 91 times
+
+The target took 25 min 28 s, ``model-b`` included. ``make model-streams-fails`` shows revision B's copy with three
+streams failing with the turn held at stream 0 (the bound on the wait fails after 10 cycles, 1 min 43 s with
+``model-b``), and the writing of a copy failing on a model that does not have the committed two streams. Larger sizes were tried on the same copies outside the target,
+and did not finish; they are not a pass:
+
+.. list-table:: Runs of revision B's model that did not finish, 24 December 2026
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Model
+     - Result
+   * - 3 streams, 3 commands per stream, without the liveness property (``make model-b-s3-b3``), 6 threads
+     - stopped by the limit after 90 minutes at 161.8 million states, with 31 million in one thread's queue and
+       no error found by then
+   * - 4 streams, 2 commands per stream, without the liveness property, 4 threads
+     - stopped after 46 minutes at 51.6 million states, with 13.5 million in one thread's queue
+   * - 4 streams, 1 command per stream, without the liveness property, 4 threads
+     - searched in 28 s (348,359 states) without an error, but the cover was not met, which rumur reports as an
+       error: with one command per stream no fence waits behind a fill of its own stream, so fences become ready
+       no faster than they are accepted, one a cycle, and the port, which takes one a cycle, never holds enough of
+       them at once
+
+The model of revision B leaves out what the model of revision A leaves out. With three streams the turn has four
+places, so the design's sizes from ``STREAMS`` = 4 to 6 (a turn of up to seven places in a 3-bit register) are not
+checked.
 The model's port is written as a scan from the turn and not as the two passes of the RTL, so the model shows the
 rule and not that the RTL implements it. Resets are left out as in revision A, so the reset of the turn to stream 0
 is seen only in the start state. The broken copies of ``model-broken`` were not run on the revision B model.

@@ -168,6 +168,23 @@ begin
   return queue[s].count > 0 & !queue[s].entry[0].fence;
 end;
 
+-- the lowest stream with a fill at the head of its queue, 0 if there is none
+function first_fill(): stream_t;
+var
+  found: boolean;
+  first: stream_t;
+begin
+  found := false;
+  first := 0;
+  for s: stream_t do
+    if !found & head_is_fill(s) then
+      first := s;
+      found := true;
+    end;
+  end;
+  return first;
+end;
+
 function latency(b: bank_t; partial: boolean): slot_t;
 begin
   return 1 + b + (partial ? 1 : 0);
@@ -307,7 +324,7 @@ ruleset source: source_t; command: command_t; grant: boolean; partial: boolean; 
     acceptable(source, command) &
     (grant -> offered()) &
     (partial -> grant) &
-    (pick != 0 -> !generator.busy & head_is_fill(0) & head_is_fill(1))
+    (pick != first_fill() -> !generator.busy & head_is_fill(pick))
   ==>
   var
     busy_before: boolean;
@@ -398,8 +415,8 @@ ruleset source: source_t; command: command_t; grant: boolean; partial: boolean; 
     else
       if head_is_fill(pick) then
         chosen := pick;
-      elsif head_is_fill(1 - pick) then
-        chosen := 1 - pick;
+      elsif head_is_fill(first_fill()) then
+        chosen := first_fill();
       end;
       if !isundefined(chosen) then
         head := queue[chosen].entry[0];

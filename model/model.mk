@@ -139,3 +139,53 @@ model-b-fails: model-b
 	$(call model_fail,fence_b_fixed_order,$(MODEL_B_BUILD)/fence_b.m, \
 	  $(MODEL_B_FIXED_ORDER), \
 	  $(MODEL_PORT_WAIT))
+
+# The fence models at more streams than the two of model and model-b, each a target of its own so that make -j runs
+# them side by side, with a longer limit (outside CI). $(call model_sized_write,SOURCE,OUT,STREAMS,BUDGET,LIVENESS)
+# writes OUT.m from SOURCE with STREAMS streams, BUDGET commands per stream and the liveness property only if
+# LIVENESS is not empty; model_sized also checks it as model_pass does.
+MODEL_SIZED_TIMEOUT := 5400
+define model_sized_write
+	sed -e 's/^  STREAMS: 2;$$/  STREAMS: $(3);/' -e 's/^  BUDGET: 3;$$/  BUDGET: $(4);/' \
+	  $(if $(5),,-e '/^liveness/,$$d') $(1) > $(2).m
+	@grep -q '^  STREAMS: $(3);$$' $(2).m && grep -q '^  BUDGET: $(4);$$' $(2).m || { \
+	  echo "model: $(notdir $(2)) does not have $(3) streams and $(4) commands per stream"; exit 1; }
+	@test "$$(grep -c '^liveness' $(2).m)" -eq $(if $(5),1,0) || { \
+	  echo "model: $(notdir $(2)) has the wrong liveness property"; exit 1; }
+endef
+
+define model_sized
+	$(call model_sized_write,$(1),$(2),$(3),$(4),$(5))
+	$(call model_pass,$(2))
+endef
+
+# model-streams runs three streams with 2 commands per stream; model-b-s3-b3 (3 commands per stream) is left out
+# of it, since it takes about as long as the limit
+MODEL_SIZED := model-s3 model-b-s3 model-b-s3-live
+.PHONY: model-streams $(MODEL_SIZED) model-b-s3-b3
+model-streams: $(MODEL_SIZED)
+$(MODEL_SIZED) model-b-s3-b3: MODEL_TIMEOUT = $(MODEL_SIZED_TIMEOUT)
+
+model-s3: model-tools
+	$(call model_sized,model/fence.m,$(MODEL_BUILD)/fence_s3,3,2,)
+model-b-s3: model-b
+	$(call model_sized,$(MODEL_B_BUILD)/model/fence.m,$(MODEL_B_BUILD)/fence_b_s3,3,2,)
+model-b-s3-live: model-b
+	$(call model_sized,$(MODEL_B_BUILD)/model/fence.m,$(MODEL_B_BUILD)/fence_b_s3_live,3,2,liveness)
+model-b-s3-b3: model-b
+	$(call model_sized,$(MODEL_B_BUILD)/model/fence.m,$(MODEL_B_BUILD)/fence_b_s3_b3,3,3,)
+
+# Revision B's model with three streams must fail with revision A's order, and writing a copy must fail on a model
+# whose sizes are not the committed ones
+.PHONY: model-streams-fails model-sized-write
+model-streams-fails: MODEL_BUILD = $(MODEL_B_BUILD)
+model-streams-fails: model-b
+	$(call model_sized_write,$(MODEL_B_BUILD)/model/fence.m,$(MODEL_B_BUILD)/fence_b_s3,3,2,)
+	$(call model_fail,fence_b_s3_fixed_order,$(MODEL_B_BUILD)/fence_b_s3.m,$(MODEL_B_FIXED_ORDER),$(MODEL_PORT_WAIT))
+	sed -e 's/^  STREAMS: 2;$$/  STREAMS: 5;/' $(MODEL_B_BUILD)/model/fence.m > $(MODEL_B_BUILD)/broken/fence_b_five.m
+	if $(MAKE) --no-print-directory model-sized-write SIZED_SOURCE=$(MODEL_B_BUILD)/broken/fence_b_five.m \
+	  SIZED_OUT=$(MODEL_B_BUILD)/broken/fence_b_five_s3; then \
+	  echo "model: a copy was written from a model with five streams without an error"; exit 1; fi
+	@echo "model: the copy of a model with five streams failed, as expected"
+model-sized-write:
+	$(call model_sized_write,$(SIZED_SOURCE),$(SIZED_OUT),3,2,)

@@ -91,7 +91,8 @@ Known weaknesses, each written down where it stands:
   command port refills stream 0 more slowly than the completion port takes it; the other fences still wait up to
   166 cycles there (`doc/verification.rst`). The bench holds a fence to the bound only where the traffic fixes the
   cycle in which it becomes ready, so the `contention` run checks none. The Murphi model of revision B is checked
-  with two streams.
+  with two streams, and with three at 2 commands per stream (`make model-streams`); with three streams and 3
+  commands, and with four streams, its search did not finish in 90 and 46 minutes (`doc/models.rst`).
 - The grade's top stands at 2.275% of static drop on VSS against 2.4% in the own analysis, and its SLVT share is
   0.7%: the grade closed without the faster cells, which remain the first reserve for a later speed-up. Revision B
   of the grade meets setup with 9.2 ps to spare, on the path from the command port to the queues' ready registers
@@ -209,7 +210,7 @@ stand-in cases. Other targets:
 | `make signoff-b`, `make signoff-1100-b` | revision B alone, on an existing build of the part's revision A: the ECO on revision A's top, its views and hand-off folder, the sign-off command on the revision B top and the own scripts; any other target builds revision B with `REV=b` (`make eco-src` applies the patches in `eco/` to copies) |
 | `make handoff` | the hand-off views of both parts in both revisions under `build/handoff/` |
 | `make scan-sim xcheck flat ir-top targets strip-clearance handoff-sdc` | the own scripts: scan shift through every chain, four-state reset check, flat timing and budget table, the top's static drop with the banks' current spread over their pins, targets that the sign-off command does not measure, the top's M4 clearance to the banks' own wires at their pin edges, the hand-off constraints' port slacks against the committed constraints'; each has a `-fails` target that runs it on a bad input, and `make signoff-status-fails` shows `make signoff` failing when an own script fails |
-| `make model`, `make model-b`, `make model-b-fails` | the Murphi models of the fence protocol and the bank pipeline, revision B's fence model, and that model failing with revision A's order (outside CI; needs rumur) |
+| `make model`, `make model-b`, `make model-b-fails`, `make -j 3 model-streams`, `make model-streams-fails` | the Murphi models of the fence protocol and the bank pipeline, revision B's fence model, that model failing with revision A's order, both fence models with three streams, and revision B's failing there with revision A's order (outside CI; needs rumur) |
 
 `build/` may be a link to a folder elsewhere. The layout flow runs at a fixed thread count (`THREADS`, 4), and
 builds repeat exactly from any checkout and build folder: four builds in two checkouts and four folders gave the
